@@ -7,7 +7,9 @@ SHELL := /bin/bash
 FLOW ?= build/flow
 export FLOW_DIR := $(FLOW)
 LOGS := $(FLOW)/logs
-OPENROAD := openroad -no_init -threads 4 -exit
+# The thread count is pinned, since a run repeats exactly only at a fixed count
+export THREADS := 8
+OPENROAD := openroad -no_init -threads $(THREADS) -exit
 export TMPDIR := /tmp
 
 RTL := $(shell cat rtl/files.f)
@@ -139,8 +141,14 @@ include scripts/checks.mk
 include tb/bench.mk
 include formal/formal.mk
 
-signoff: final
-	signoff run $(SIGNOFF)
+# Full sign-off: the layout and its views, the project's own checks with their fault
+# demonstrations, and every check of the sign-off tool, with its figures recorded. Every part
+# runs even when an earlier one fails, and the target fails if any part did.
+signoff: final views picture
+	status=0; \
+	$(MAKE) -k checks faults || status=1; \
+	signoff run $(SIGNOFF) -j $(THREADS) --record || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(FLOW)

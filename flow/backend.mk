@@ -19,22 +19,26 @@ views: $(foreach corner,$(CORNERS_ALL),$(FLOW)/views/$(DESIGN)_$(corner).lib) \
 
 picture: $(FLOW)/images/layout.png
 
+# Content stamps of each stage's scripts, so that a checkout laid anew reruns only a stage
+# whose scripts changed
+$(foreach step,cts route extract eco final views,$(eval $(call stamp,$(step),flow/$(step).tcl $(FLOW_COMMON) $(SDC))))
+
 # Clock tree: trunk, H-tree, leaf trees, timing repair
-$(FLOW)/cts/$(DESIGN).odb: flow/cts.tcl $(FLOW)/9_placed.odb $(FLOW_COMMON) $(SDC)
+$(FLOW)/cts/$(DESIGN).odb: $(STAMPS)/cts.sha $(FLOW)/9_placed.odb
 	mkdir -p $(LOGS) $(FLOW)/reports $(FLOW)/cts
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log | grep -E $(BACKEND_SHOW)
 
 # Global route, antennas, fill, detailed route
-$(FLOW)/route/$(DESIGN).odb: flow/route.tcl $(FLOW)/cts/$(DESIGN).odb $(FLOW_COMMON) $(SDC)
+$(FLOW)/route/$(DESIGN).odb: $(STAMPS)/route.sha $(FLOW)/cts/$(DESIGN).odb
 	mkdir -p $(LOGS) $(FLOW)/route
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log | grep -E $(BACKEND_SHOW)
 
 # Parasitics of a routed stage, one SPEF a corner
-$(FLOW)/%/$(DESIGN)_slow.spef: $(FLOW)/%/$(DESIGN).odb flow/extract.tcl
+$(FLOW)/%/$(DESIGN)_slow.spef: $(FLOW)/%/$(DESIGN).odb $(STAMPS)/extract.sha
 	STAGE=$* $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_$*.log | grep -E $(BACKEND_SHOW)
 
 # Repair of the last violations on the routed database
-$(FLOW)/eco/$(DESIGN).odb: flow/eco.tcl $(FLOW)/route/$(DESIGN).odb $(FLOW)/route/$(DESIGN)_slow.spef $(FLOW_COMMON) $(SDC)
+$(FLOW)/eco/$(DESIGN).odb: $(STAMPS)/eco.sha $(FLOW)/route/$(DESIGN).odb $(FLOW)/route/$(DESIGN)_slow.spef
 	mkdir -p $(LOGS) $(FLOW)/eco
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log | grep -E $(BACKEND_SHOW)
 
@@ -43,18 +47,18 @@ eco-signoff: $(FLOW)/final/$(DESIGN)_slow.spef
 	ECO_FROM=final $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_signoff.log | grep -E $(BACKEND_SHOW)
 
 # Final database, netlist, DEF and GDS
-$(FLOW)/final/$(DESIGN).gds: flow/final.tcl $(FLOW)/eco/$(DESIGN).odb $(FLOW_COMMON)
+$(FLOW)/final/$(DESIGN).gds: $(STAMPS)/final.sha $(FLOW)/eco/$(DESIGN).odb
 	mkdir -p $(LOGS) $(FLOW)/final
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log | grep -E $(BACKEND_SHOW)
 
 $(FLOW)/final/$(DESIGN).odb: $(FLOW)/final/$(DESIGN).gds
 
 # Hand-off views, one corner a session
-$(FLOW)/views/$(DESIGN)_%.lib: flow/views.tcl $(FLOW)/final/$(DESIGN).odb $(FLOW)/final/$(DESIGN)_slow.spef $(FLOW_COMMON) $(SDC)
+$(FLOW)/views/$(DESIGN)_%.lib: $(STAMPS)/views.sha $(FLOW)/final/$(DESIGN).odb $(FLOW)/final/$(DESIGN)_slow.spef
 	mkdir -p $(LOGS) $(FLOW)/views
 	CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log | grep -E $(BACKEND_SHOW)
 
-$(FLOW)/views/$(DESIGN)_%.sdc: flow/views.tcl $(FLOW)/final/$(DESIGN).odb $(FLOW_COMMON) $(SDC)
+$(FLOW)/views/$(DESIGN)_%.sdc: $(STAMPS)/views.sha $(FLOW)/final/$(DESIGN).odb
 	mkdir -p $(LOGS) $(FLOW)/views
 	MODE=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log | grep -E $(BACKEND_SHOW)
 

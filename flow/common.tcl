@@ -36,6 +36,50 @@ proc write_stage {name} {
     puts "wrote $::flow_dir/$name.odb"
 }
 
+# Keep the cells that no repair may use out of this session
+proc use_repair_cells {} {
+    set_dont_use [get_lib_cells [lmap cell $::repair_dont_use_cells {string cat */ $cell}]]
+}
+
+# Give each SRAM input pin its own hold delay (DR-7)
+# A delay cell at the macro pin serves that pin alone. Left to repair_timing, the delay went
+# onto the launching register's output in the first routed run, ahead of a setup-critical
+# fan-out to 32 registers. Rounds go on while a pin misses the margin, each adding one cell
+# a pin; the cells stand beside the pin once legalized. The prefix names the stage, and the
+# estimate command brings the parasitics up to date after each round.
+proc repair_macro_hold {prefix margin estimate {rounds 6}} {
+    set added 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set short {}
+        foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+            foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+                if {[get_property $pin is_clock] || [get_nets -quiet -of_objects $pin] eq ""} {
+                    continue
+                }
+                set slack [get_property $pin slack_min]
+                if {$slack ne "" && $slack < $margin} {
+                    lappend short $pin
+                }
+            }
+        }
+        if {![llength $short]} {
+            break
+        }
+        foreach pin $short {
+            set iterm [sta::sta_to_db_pin $pin]
+            set box [$iterm getBBox]
+            set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+            insert_buffer -buffer_cell $::hold_delay_cell -load_pins $pin -location [list $x $y] \
+                -buffer_name ${prefix}_macro_hold_$added -net_name ${prefix}_macro_hold_net_$added
+            incr added
+        }
+        eval $estimate
+    }
+    puts "macro hold: $added delay cells at SRAM input pins"
+    return $added
+}
+
 # Read a mode's constraints and fail on any warning
 # A name that matches nothing is only a warning in OpenSTA, so the read is captured and
 # every STA warning or error in it stops the flow. With free set, the constraints leave the

@@ -12,6 +12,9 @@ if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
     set lanes $::env(LANES)
 }
 set threads 4
+if {[info exists ::env(THREADS)] && $::env(THREADS) ne ""} {
+    set threads $::env(THREADS)
+}
 
 # Kit views
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -64,6 +67,10 @@ set sdc(shift) constraints/privet_ec_shift.sdc
 # Synthesis
 set clock_period_ps 7270
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# Repairs after synthesis also leave out the weakest buffer: on the routed wires of the first
+# routed run its chains drove the reset and select nets at 0.4 to 0.9 ns a stage.
+set repair_dont_use_cells [concat $dont_use_cells sg13g2_buf_1]
+set hold_delay_cell sg13g2_dlygate4sd3_1
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 set abc_driver sg13g2_buf_4

@@ -30,6 +30,9 @@ set balance_tolerance 0.08
 set balance_rounds 3
 set max_pads 150
 set hold_margin 0.10
+# Setup is repaired with a margin for the routed wires, which in the first routed run read
+# long paths up to 0.3 ns slower than the placement estimate once the worst path was set aside.
+set setup_margin 0.25
 set slew_margin 30
 set test_inputs {test_mode scan_en}
 
@@ -320,6 +323,74 @@ clock_tree_synthesis -clk_nets [join $tree_nets] \
     -repair_clock_nets
 detailed_placement
 
+# Split the clock nets that the builder left over the fanout limit
+# On the first routed layout the builder gave the roots of two gated regions 32 and 16 loads,
+# over the Liberty limit of 8 that sign-off holds the clock nets to. The loads of such a net
+# are halved along their longer extent until each group has at most the limit, and each group
+# gets a leaf buffer at its centre. A round repeats while a driver, new ones included, still
+# has too many loads.
+proc load_groups {loads limit} {
+    if {[llength $loads] <= $limit} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -real -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] [load_groups [lrange $sorted $half end] $limit]
+}
+set split_count 0
+for {set round 0} {$round < 4} {incr round} {
+    set split_nets 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![regexp {^(clkbuf_|clk_)} [$inst getName]]} {
+            continue
+        }
+        set output_net NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output_net [$iterm getNet]
+            }
+        }
+        if {$output_net eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set box [$iterm getBBox]
+                lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+            }
+        }
+        if {[llength $loads] <= $leaf_cluster_size} {
+            continue
+        }
+        foreach group [load_groups $loads $leaf_cluster_size] {
+            set name clk_split_$split_count
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $leaf_buffers end]] $name]
+            set group_net [odb::dbNet_create $block ${name}_out]
+            $group_net setSigType CLOCK
+            foreach load $group {
+                [lindex $load 0] disconnect
+                [lindex $load 0] connect $group_net
+            }
+            [$buffer findITerm A] connect $output_net
+            [$buffer findITerm X] connect $group_net
+            place_cell $buffer {*}[centroid $group]
+            incr split_count
+        }
+        incr split_nets
+    }
+    if {!$split_nets} {
+        break
+    }
+}
+if {$split_count} {
+    detailed_placement
+}
+puts "clock fanout: $split_count buffers split the nets over $leaf_cluster_size loads"
+
 # Read the constraints again with the tree built, so clocks propagate
 set ::clock_tree_built 1
 read_constraints func
@@ -559,8 +630,10 @@ write_db $out_dir/${design}_tree.odb
 # The moved clock gates lengthen their enable nets, so slew is repaired first, with a margin
 # for the routed wires. Hold is repaired with a margin and with the test inputs free, so that the
 # scan shift paths are repaired too.
+use_repair_cells
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_macro_hold cts $hold_margin {estimate_parasitics -placement}
 unset_case_analysis [get_ports $test_inputs]
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_case_analysis 0 [get_ports $test_inputs]

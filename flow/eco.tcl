@@ -18,10 +18,9 @@ set block [ord::get_db_block]
 
 # ECO settings
 set setup_margin 0.02
-set setup_reach 0.5
+set setup_reach 1.5
 set hold_margin 0.10
 set slew_margin 30
-set weak_buffer sg13g2_buf_1
 set test_inputs {test_mode scan_en}
 set trunk_layers {Metal4 Metal5}
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -83,13 +82,14 @@ foreach inst [$block getInsts] {
 # new wires will load their nets more than estimated. Hold is repaired with the test inputs
 # free, so that the scan shift paths are repaired too.
 remove_fillers
-set_dont_use [get_lib_cells */$weak_buffer]
+use_repair_cells
 if {$repair_electrical} {
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 }
 if {$repair_setup} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 }
+repair_macro_hold eco $hold_margin {}
 unset_case_analysis [get_ports $test_inputs]
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_case_analysis 0 [get_ports $test_inputs]

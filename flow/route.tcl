@@ -19,7 +19,6 @@ set antenna_rounds 3
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 set hold_margin 0.10
 set slew_margin 30
-set weak_buffer sg13g2_buf_1
 set test_inputs {test_mode scan_en}
 
 # Keep signals on Metal2 to Metal5 and the clock trunk on Metal4 and Metal5
@@ -37,7 +36,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Keep the weakest buffer out of the repairs, since on routed wires it misses the slew limit
-set_dont_use [get_lib_cells */$weak_buffer]
+use_repair_cells
 
 # Repair slew and hold on the global routes
 # Setup is left to the ECO stage on extracted parasitics, since the global routes read it
@@ -46,6 +45,7 @@ set_dont_use [get_lib_cells */$weak_buffer]
 # routes load some nets more than the global ones.
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_macro_hold route $hold_margin {estimate_parasitics -global_routing}
 unset_case_analysis [get_ports $test_inputs]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports $test_inputs]

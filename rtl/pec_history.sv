@@ -42,7 +42,14 @@ module pec_history #(
   logic [4:0]           pending_subband;
   logic [2:0]           pending_word;
   logic [BANK_BITS-1:0] pending_bank;
+  logic [31:0]          pending_select;
   logic                 write_lands;
+  logic                 landed_valid;
+  logic [31:0]          landed_select;
+  logic [2:0]           landed_word;
+  logic [BANK_BITS-1:0] landed_bank;
+  logic                 landed_for_write;
+  logic                 landed_for_pass;
   logic [LANES-1:0]     write_held;
   logic [LANES-1:0]     bank_write_enable;
   logic [7:0]           bank_write_address;
@@ -84,13 +91,22 @@ module pec_history #(
   end
 
   // Find the position after the newest one
+  // A write that landed at the last edge has not reached the newest-position
+  // registers yet, so it is taken from the landed registers.
+  assign landed_for_write = landed_valid && (landed_select & write_select) != 32'd0;
+
   always_comb begin
     current_word = 3'd0;
     current_bank = '0;
-    for (int k = 0; k < 32; k++) begin
-      if (write_select[k]) begin
-        current_word |= newest_word[k];
-        current_bank |= newest_bank[k];
+    if (landed_for_write) begin
+      current_word = landed_word;
+      current_bank = landed_bank;
+    end else begin
+      for (int k = 0; k < 32; k++) begin
+        if (write_select[k]) begin
+          current_word |= newest_word[k];
+          current_bank |= newest_bank[k];
+        end
       end
     end
     if (current_bank == LAST_BANK) begin
@@ -118,6 +134,7 @@ module pec_history #(
       pending_subband <= 5'd0;
       pending_word <= 3'd0;
       pending_bank <= '0;
+      pending_select <= 32'd0;
     end else begin
       if (write_lands) begin
         write_pending <= 1'b0;
@@ -127,20 +144,42 @@ module pec_history #(
         pending_subband <= write_subband;
         pending_word <= next_word;
         pending_bank <= next_bank;
+        pending_select <= write_select;
       end
     end
   end
 
-  // Advance the newest position when the write lands
+  // Advance the newest position one edge after the write lands
+  // The landed registers follow the pending write at every edge, and only the
+  // valid bit records whether it landed, so that the landing decision drives
+  // one register and the newest-position enables come from registers.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      landed_valid <= 1'b0;
+      landed_select <= 32'd0;
+      landed_word <= 3'd0;
+      landed_bank <= '0;
+    end else begin
+      landed_valid <= write_lands;
+      landed_select <= pending_select;
+      landed_word <= pending_word;
+      landed_bank <= pending_bank;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 32; s++) begin
         newest_word[s] <= 3'd7;
         newest_bank[s] <= LAST_BANK;
       end
-    end else if (write_lands) begin
-      newest_word[pending_subband] <= pending_word;
-      newest_bank[pending_subband] <= pending_bank;
+    end else begin
+      for (int s = 0; s < 32; s++) begin
+        if (landed_valid && landed_select[s]) begin
+          newest_word[s] <= landed_word;
+          newest_bank[s] <= landed_bank;
+        end
+      end
     end
   end
 
@@ -154,13 +193,19 @@ module pec_history #(
     end
   end
 
-  // Snapshot the newest position, including a write landing now
+  // Snapshot the newest position, including a write landing now and one
+  // that landed at the last edge
+  assign landed_for_pass = landed_valid && (landed_select & pass_select) != 32'd0;
+
   always_comb begin
     snapshot_word = 3'd0;
     snapshot_bank = '0;
     if (write_lands && pending_subband == pass_subband) begin
       snapshot_word = pending_word;
       snapshot_bank = pending_bank;
+    end else if (landed_for_pass) begin
+      snapshot_word = landed_word;
+      snapshot_bank = landed_bank;
     end else begin
       for (int k = 0; k < 32; k++) begin
         if (pass_select[k]) begin

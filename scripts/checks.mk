@@ -15,6 +15,7 @@ CHECK_CLOCK_PORT ?= clk_core
 CHECK_TRUNK_PREFIX ?= clk_trunk_
 CHECK_SCAN_ARGS ?=
 CHECK_DIR ?= build/checks
+CHECK_POWER_TOML ?= signoff/privet_ec.power.toml
 FAULT_DIR ?= build/faults
 OPENROAD_EXE ?= openroad
 PYTHON_EXE ?= python3
@@ -49,7 +50,8 @@ check-topmetal2:
 	$(PYTHON_EXE) scripts/gds_topmetal2.py --gds $(CHECK_GDS)
 
 ir-sources:
-	$(OPENROAD_PYTHON) scripts/ir_sources.py --odb $(CHECK_ODB) --output $(CHECK_DIR)/ir_sources.toml
+	$(OPENROAD_PYTHON) scripts/ir_sources.py --odb $(CHECK_ODB) --output $(CHECK_DIR)/ir_sources.toml \
+	  --committed $(CHECK_POWER_TOML)
 
 scan-flush:
 	python3 scripts/scan_flush.py --netlist $(CHECK_NETLIST) --top $(CHECK_TOP) --work $(CHECK_DIR)/scan_flush $(CHECK_SCAN_ARGS)

@@ -33,3 +33,20 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# Clock-domain crossings of the register port (interface description, register port)
+# The names are the final netlist's registers.
+[[crossing]]
+scheme = "synchroniser"
+from = ["regs.request", "regs.ack_sync.d"]
+reason = "four-phase request and acknowledge, each through a two-stage synchronizer into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["regs.port_we", "regs.port_addr", "regs.port_wdata"]
+reason = "request fields, held by the requester from its request to the acknowledge; clk_core captures them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["regs.read_hold"]
+reason = "read data, held in clk_core from before the acknowledge until the next request; clk_reg loads reg_rdata only on the synchronized acknowledge"
