@@ -605,6 +605,9 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
 create_ndr -name clock_trunk -width $ndr_widths -spacing $ndr_spacings
 
 # Mark every clock net that clocks no register as trunk
+# The nets that this script and insert_buffer create are signal nets to the global router,
+# which then kept them on the signal layers (up to 34 um of Metal2 and Metal3 on one trunk net
+# in the first routed run), so each trunk net is also made a clock net.
 set trunk_count 0
 foreach clock [all_clocks] {
     set source [get_full_name [get_property $clock sources]]
@@ -617,7 +620,9 @@ foreach clock [all_clocks] {
             }
         }
         if {!$leaf} {
-            assign_ndr -ndr clock_trunk -net [[sta::sta_to_db_net $net] getName]
+            set db_net [sta::sta_to_db_net $net]
+            assign_ndr -ndr clock_trunk -net [$db_net getName]
+            $db_net setSigType CLOCK
             incr trunk_count
         }
     }

@@ -71,10 +71,20 @@ if {!$repair_setup && !$repair_hold && !$repair_electrical} {
     exit
 }
 
-# Note every cell's master and place before the repair
+# Note every cell's master, place and pin connections before the repair
+# Pin swaps keep the master and the place but move a net to another pin, so the connections
+# count too (a swapped pin left a net's old wire on the wrong pin in the second routed run).
+proc cell_state {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    list [[$inst getMaster] getName] [$inst getLocation] $nets
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set before [$inst getName] [cell_state $inst]
 }
 
 # Repair on the extracted parasitics
@@ -115,7 +125,7 @@ foreach inst $locked {
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
         continue
     }
     foreach iterm [$inst getITerms] {
