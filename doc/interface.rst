@@ -3,7 +3,7 @@ Privet-EC interface
 
 This is what you see at the ports and registers of ``privet_ec``. The
 function behind them, with the formats and the timing of every state change,
-is in the specification (``doc/specification.rst``).
+is in the specification.
 
 Ports
 -----

@@ -14,7 +14,7 @@ The block is one flat level, ``privet_ec``, on IHP SG13G2 at the long-life
 grade (slow corner, 1.08 V, 125 C, with OCV and a 7% late aging derate on every
 cell). It holds about 31,000 standard cells and six SRAM macros. Ports,
 registers and the register handshake are specified in the interface
-description (``doc/interface.rst``). This document gives the function, the
+description. This document gives the function, the
 timing of every state change, and the physical plan.
 
 Units

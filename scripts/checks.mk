@@ -29,7 +29,7 @@ EXPECT_FAILURE = sh scripts/expect_failure.sh
 .PHONY: checks check-clocks check-trunk check-utilization check-derate check-topmetal2 ir-sources scan-flush
 .PHONY: faults fault-clocks fault-trunk fault-utilization fault-derate fault-topmetal2 fault-ir-sources fault-scan-flush
 
-checks: check-clocks check-trunk check-utilization check-derate check-topmetal2 ir-sources scan-flush
+checks: check-clocks check-trunk check-utilization check-derate check-topmetal2 ir-sources scan-flush four-state
 
 check-clocks:
 	ODB=$(CHECK_ODB) SPEF_FILES="$(CHECK_SPEFS)" SDC_FILES="$(CHECK_SDCS)" CLOCK_REPORT_DIR=$(CHECK_DIR)/clock_tree \
@@ -56,7 +56,8 @@ ir-sources:
 scan-flush:
 	python3 scripts/scan_flush.py --netlist $(CHECK_NETLIST) --top $(CHECK_TOP) --work $(CHECK_DIR)/scan_flush $(CHECK_SCAN_ARGS)
 
-faults: fault-clocks fault-trunk fault-utilization fault-derate fault-topmetal2 fault-ir-sources fault-scan-flush
+faults: fault-clocks fault-trunk fault-utilization fault-derate fault-topmetal2 fault-ir-sources fault-scan-flush \
+        four-state-fault
 
 fault-clocks:
 	ODB=$(CHECK_ODB) FAULT_ODB=$(FAULT_DIR)/clocks/weak_buffer.odb $(OPENROAD_TCL) tests/faults/clock_weak_buffer.tcl
