@@ -4,13 +4,15 @@ DESIGN := privet_ec
 CORNERS_ALL := slow typ fast
 BACKEND_SHOW := "^(stage|FLOW FAIL|Error|\[ERROR)|^clk_core|^clock|^gated|^latest|^padded|^timing|^wns|^tns|^worst|^eco|^extracted|^views|^final|overflow|Number of violations|GRT-0012"
 
-.PHONY: cts route eco eco-signoff final views picture
+.PHONY: cts route eco eco-sizing final views picture
 
 cts: $(FLOW)/cts/$(DESIGN).odb
 
 route: $(FLOW)/route/$(DESIGN).odb
 
 eco: $(FLOW)/eco/$(DESIGN).odb
+
+eco-sizing: $(FLOW)/eco_sizing/$(DESIGN).odb
 
 final: $(FLOW)/final/$(DESIGN).gds
 
@@ -42,12 +44,13 @@ $(FLOW)/eco/$(DESIGN).odb: $(STAMPS)/eco.sha $(FLOW)/route/$(DESIGN).odb $(FLOW)
 	mkdir -p $(LOGS) $(FLOW)/eco
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log | grep -E $(BACKEND_SHOW)
 
-# A further round on the final layout, with sign-off's parasitics where they are newer
-eco-signoff: $(FLOW)/final/$(DESIGN)_slow.spef
-	ECO_FROM=final $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_signoff.log | grep -E $(BACKEND_SHOW)
+# Second ECO round by sizing and pin swaps, on the first round's extracted parasitics
+$(FLOW)/eco_sizing/$(DESIGN).odb: $(STAMPS)/eco.sha $(FLOW)/eco/$(DESIGN).odb $(FLOW)/eco/$(DESIGN)_slow.spef
+	mkdir -p $(LOGS) $(FLOW)/eco_sizing
+	ECO_ROUND=sizing $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_sizing.log | grep -E $(BACKEND_SHOW)
 
 # Final database, netlist, DEF and GDS
-$(FLOW)/final/$(DESIGN).gds: $(STAMPS)/final.sha $(FLOW)/eco/$(DESIGN).odb
+$(FLOW)/final/$(DESIGN).gds: $(STAMPS)/final.sha $(FLOW)/eco_sizing/$(DESIGN).odb
 	mkdir -p $(LOGS) $(FLOW)/final
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log | grep -E $(BACKEND_SHOW)
 
@@ -67,3 +70,9 @@ $(FLOW)/images/layout.png: $(FLOW)/final/$(DESIGN).gds scripts/layout_picture.py
 	mkdir -p $(FLOW)/images
 	klayout -zz -rd gds=$< -rd png=$@ -r scripts/layout_picture.py > $(LOGS)/picture.log 2>&1
 	test -s $@
+
+# Picture for a run's record in runs/, from the layout picture: make run-picture RUN=name
+.PHONY: run-picture
+run-picture: $(FLOW)/images/layout.png
+	test -n "$(RUN)"
+	convert $< -resize 700x -quality 75 runs/$(RUN).jpg

@@ -18,6 +18,7 @@ set trunk_input A
 set trunk_output X
 set trunk_layers {Metal4 Metal5}
 set root_span 350.0
+set feed_distance 250.0
 set pin_depth 40.0
 set leaf_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set leaf_cluster_size 8
@@ -480,6 +481,45 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     if {!$moved} {
         break
     }
+}
+
+# Feed each clock gate that hangs far from its trunk net's driver through buffers of its own
+# In the second routed run the lane 1 gate hung on the centre net about 800 um from the
+# centre buffer, and that net (2.7 mm of Metal4 and Metal5) reached 0.65 ns of slew at the
+# slow corner at the band buffer that it also drives. The first feed buffer stands beside
+# the trunk net's driver, so that the trunk net stays short, and the others every root span
+# towards the gate. The target is raised to the gated registers below, and the taps are
+# padded to it.
+set feeders 0
+foreach gate $gates {
+    set iterm [sta::sta_to_db_pin [get_pins -of_objects [get_cells $gate] -filter "is_clock && direction == input"]]
+    set trunk_net [$iterm getNet]
+    lassign [[[$trunk_net getFirstOutput] getInst] getLocation] driver_x driver_y
+    lassign [[$iterm getInst] getLocation] gate_x gate_y
+    lassign [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}] [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]] driver_x driver_y gate_x gate_y
+    if {abs($gate_x - $driver_x) + abs($gate_y - $driver_y) <= $feed_distance} {
+        continue
+    }
+    set stages [stage_count $driver_x $driver_y $gate_x $gate_y]
+    set feed_net [$trunk_net getName]
+    $iterm disconnect
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set feed_net [add_clock_buffer clk_trunk_feed_${feeders}_$stage $feed_net \
+            {*}[path_point $driver_x $driver_y $gate_x $gate_y [expr {$stage / double($stages)}]]]
+    }
+    $iterm connect [$block findNet $feed_net]
+    puts [format "clock gate %s fed through %d buffers from %s" $gate $stages [$trunk_net getName]]
+    incr feeders
+}
+if {$feeders} {
+    set_placement_padding -instances [get_cells clk_trunk_feed_*] -left $buffer_room -right $buffer_room
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[string match clk_trunk_feed_* [$inst getName]]} {
+            $inst setPlacementStatus FIRM
+        }
+    }
+    estimate_parasitics -placement
 }
 
 # Pad each early clock net with buffers after its driver

@@ -1,15 +1,24 @@
-# Privet-EC timing ECO on the routed database
+# Privet-EC timing ECO on a routed database
 
 source flow/common.tcl
 set start [clock seconds]
-set out_dir $flow_dir/eco
-file mkdir $out_dir
 
-# Read the routed database, or the final one for a round after sign-off, at both corners
+# Rounds
+# The first round (stage eco) reads the routed database and repairs with every move. Its new
+# nets have no extracted parasitics until they are routed, and in the second routed run the
+# setup that it reported met read -1.16 ns once they were. The second round (stage
+# eco_sizing) reads the first round's routed and extracted database and repairs setup by
+# sizing and pin swaps only, which add no net, so its slack is read on extracted wires.
 set source route
-if {[info exists ::env(ECO_FROM)] && $::env(ECO_FROM) ne ""} {
-    set source $::env(ECO_FROM)
+set stage eco
+set sizing_only 0
+if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) eq "sizing"} {
+    set source eco
+    set stage eco_sizing
+    set sizing_only 1
 }
+set out_dir $flow_dir/$stage
+file mkdir $out_dir
 read_stage $source/$design
 set ::clock_tree_built 1
 read_constraints func
@@ -27,16 +36,10 @@ set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set diode_cell sg13g2_antennanp
 set antenna_rounds 3
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
-set signoff_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
 
-# Read sign-off's parasitics of the final layout where they are newer than it, else the
-# stage's own extraction
-set source_time [file mtime $flow_dir/$source/$design.odb]
+# Read the source stage's extracted parasitics
 foreach corner $corners {
-    set spef build/signoff/$design/parasitics/[dict get $signoff_names $corner].spef
-    if {$source ne "final" || ![file exists $spef] || [file mtime $spef] < $source_time} {
-        set spef $flow_dir/$source/${design}_$corner.spef
-    }
+    set spef $flow_dir/$source/${design}_$corner.spef
     puts "reading $spef for the $corner corner"
     read_spef -corner $corner $spef
 }
@@ -66,8 +69,8 @@ if {$setup_slack < -$setup_reach} {
 }
 if {!$repair_setup && !$repair_hold && !$repair_electrical} {
     puts "eco: nothing to repair, database unchanged"
-    report_stage eco $start
-    write_stage eco/$design
+    report_stage $stage $start
+    write_stage $stage/$design
     exit
 }
 
@@ -97,7 +100,12 @@ if {$repair_electrical} {
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 }
 if {$repair_setup} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+    if {$sizing_only} {
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose \
+            -skip_buffering -skip_buffer_removal -skip_gate_cloning
+    } else {
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+    }
 }
 repair_macro_hold eco $hold_margin {}
 unset_case_analysis [get_ports $test_inputs]
@@ -166,6 +174,6 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-report_stage eco $start
-write_stage eco/$design
+report_stage $stage $start
+write_stage $stage/$design
 write_def $out_dir/$design.def
