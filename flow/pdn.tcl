@@ -21,11 +21,17 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch -offset [expr {$strap_tm1_pitch / 2.0}] -extend_to_boundary
 
-# Center the Metal5 straps in rows
+# Place the Metal5 straps in rows, clear of the rail stacks
 # A Metal5 strap over a rail of the other net would leave that rail no via stack to
-# TopMetal1, so each strap of a pair sits in the middle of its own row.
+# TopMetal1, and a strap over a rail of its own net left rails without a stack as well
+# (PDN-0179), so each strap of a pair lies inside its own row. In the middle of the row, as in
+# the second routed run, a strap stood 0.18 um from the Metal5 pad (0.62 um tall) of its own
+# net's rail stack below it, which broke M5.b (0.21 um) at 724 places. The pair is moved
+# 0.3 um up, away from those pads, leaving 0.48 um to them and 1.28 um to the pads of the
+# other net's rail above.
 set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
-set strap_offset [expr {10 * $row_height + ($row_height - $strap_m5_width) / 2.0}]
+set strap_shift 0.3
+set strap_offset [expr {10 * $row_height + ($row_height - $strap_m5_width) / 2.0 + $strap_shift}]
 add_pdn_stripe -grid core -layer Metal5 -width $strap_m5_width -pitch $strap_m5_pitch -offset $strap_offset -spacing [expr {$row_height - $strap_m5_width}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
