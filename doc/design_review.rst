@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. They worked concrete cases
-through it and reported only faults that they could show. A second reading of
-the plan and the requirements added three cases (SR-1 to SR-3). Each row gives
-the failing case, its severity, the fix, and the test or run that covers it.
+The design review of the plan found DR-1 to DR-9, each shown on a concrete
+case. A second reading of the plan and the requirements added three cases
+(SR-1 to SR-3). Each row gives the failing case, its severity, the fix, and
+the test or run that covers it, with the state after run ``second_route``
+where a layout run decides it.
 
 .. list-table::
    :header-rows: 1
@@ -49,18 +49,18 @@ the failing case, its severity, the fix, and the test or run that covers it.
    * - DR-7
      - A 0.35 ns SRAM clock advance with 0.3 ns of flop spread exceeds the 0.6 ns skew.
      - minor
-     - No planned advance. SRAM input hold is met with delay cells.
-     - skew and insertion script over every sink (after clock tree synthesis)
+     - No planned advance. SRAM input hold is met with delay cells, one or more at each SRAM input pin, placed before any other hold repair.
+     - skew and insertion script over every sink (after clock tree synthesis). ``second_route``: 284 delay cells at SRAM pins after the tree and 35 in the ECO; SRAM hold met at every corner (sign-off slack); skew 0.80 ns at slow after routing, over the 0.6 ns limit (open)
    * - DR-8
      - A literal "Metal4 and Metal5 only" fails on every trunk net, whose cell pins are on Metal1.
      - minor
      - The rule holds for routed wire. The trunk report lists via stacks and landing shapes below Metal4 per net.
-     - trunk report on the routed database
+     - trunk report on the routed database. ``second_route``: 22 of 68 trunk nets have wire below Metal4 beyond 1 um at a pin, up to 47.5 um (open)
    * - DR-9
      - The stock tree builder over 2 mm gives more than 3.5 ns of insertion against 2.7 ns.
      - minor
      - A hand-built buf_16 trunk to the die centre and an H-tree, with the builder for the leaves.
-     - skew and insertion script (after clock tree synthesis)
+     - skew and insertion script (after clock tree synthesis). ``second_route``: insertion 2.62 ns at slow after routing (met)
    * - SR-1
      - A reset of ``clk_reg`` alone, through the ANDed handshake reset, clears the core's write enable asynchronously inside the setup window of 16 register flip-flops, so a write can land in part. A reset of ``clk_core`` alone drops ``reg_ack`` at any phase of ``clk_reg``.
      - serious
@@ -75,4 +75,4 @@ the failing case, its severity, the fix, and the test or run that covers it.
      - The only listed aging check shows that the SDC holds the 1.12 derate, not that the routed paths meet it. A path that misses by 0.3 ns aged shows positive slack at 1.05.
      - serious
      - A script of ``make signoff`` times setup on the extracted layout at slow with 1.12 on cells and 1.05 on nets, confirms the derates are in force, and fails on negative slack.
-     - ``scripts/derate_check.tcl`` in ``make signoff`` (runs on the routed layout)
+     - ``scripts/derate_check.tcl`` in ``make signoff``. ``second_route``: derates confirmed in force, macros included; setup -1.157 ns at slow in ``func``, so the check fails (open)

@@ -12,7 +12,8 @@ subband's dither gain and step size.
 
 The block is one flat level, ``privet_ec``, on IHP SG13G2 at the long-life
 grade (slow corner, 1.08 V, 125 C, with OCV and a 7% late aging derate on every
-cell). It holds about 31,000 standard cells and six SRAM macros. Ports,
+cell). The plan estimated about 31,000 standard cells; synthesis of the
+frozen RTL gives 49,594, with six SRAM macros. Ports,
 registers and the register handshake are specified in the interface
 description. This document gives the function, the
 timing of every state change, and the physical plan.
@@ -395,6 +396,30 @@ one of 18 in each lane, counting the capture registers. The power estimator
 keeps the newest sum in one register at d + 4 and copies it into the
 subband's register at d + 5, reading it from the newest register meanwhile,
 so P[s] is seen updated at d + 4.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit befa8ed. From then on a change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, named in its commit
+message and in the design review table.
+
+The outline is computed from the frozen netlist (``make synth``: 49,594
+cells and six macros, 1,352,394 um2) at 52% utilization and an aspect of
+1.45 to 1, with the core inset by 10.08 um on the sides and 11.34 um at the
+top and bottom:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - die
+     - 1964.16 x 1353.24 um, 2,657,980 um2
+   * - core
+     - 1944.00 x 1330.56 um, 2,586,609 um2
+   * - utilization at the floorplan
+     - 52.05% (cells and macros over the core)
 
 Floorplan
 ---------

@@ -65,4 +65,33 @@ cells only; the six macros add 526,766 um2.
      - 0
      - 1,086,465 before fill
 
-The record of each run is the ``.rst`` file of its name.
+   * - ``second_route`` (placement)
+     - befa8ed
+     - detailed placement
+     - -0.19
+     - -0.41
+     - -0.44
+     - 0
+     -
+     - 1,047,872
+   * - ``second_route`` (clock tree)
+     - befa8ed
+     - clock tree and repair
+     - 0.257
+     - 0.0
+     - 0.100 (fast)
+     -
+     -
+     - 1,108,843
+   * - ``second_route``
+     - befa8ed
+     - final layout, full sign-off
+     - -1.157
+     - -10.73
+     - -0.030 (fast)
+     - 0
+     - 708
+     - 1,123,000
+
+The record of each run is the ``.rst`` file of its name. ``signoff.csv`` holds
+the figures of each full sign-off run, written by ``signoff run --record``.

@@ -1,6 +1,6 @@
 # Privet-EC sign-off configuration
 
-include = "signoff/privet_ec.limits.toml"
+include = ["signoff/privet_ec.limits.toml", "signoff/privet_ec.power.toml"]
 design = "design.json"
 patience = 4
 
