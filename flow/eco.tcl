@@ -160,13 +160,21 @@ set_routing_layers -signal [join $signal_layers -] -clock [join [list [lindex $t
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $out_dir/congestion.rpt
+# The detailed router clears what congestion the global router leaves on an already routed
+# database (the third routed run's first round stopped on GRT-0116 here), so the global
+# route may end congested; a detailed-route violation still fails the stage later.
+global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion
 
 # Route the changed nets in detail, then repair antennas on them
 detailed_route -output_drc $out_dir/drc.rpt -verbose 1
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
     repair_antennas $diode_cell -iterations 5 -ratio_margin 10
     detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+}
+
+# Stop on any marker that the detailed router left
+if {[file exists $out_dir/drc.rpt] && [file size $out_dir/drc.rpt] > 0} {
+    fail "detailed routing left violations, see $out_dir/drc.rpt"
 }
 
 # Fill and connect the supplies again
