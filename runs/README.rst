@@ -92,6 +92,15 @@ cells only; the six macros add 526,766 um2.
      - 0
      - 708
      - 1,123,000
+   * - ``third_route``
+     - befa8ed
+     - detailed route, extracted; ECO stopped
+     - -1.780
+     - -12.5
+     - 0.049 (fast)
+     - 0
+     - 0 (router)
+     - 1,110,696 after the tree
 
 The record of each run is the ``.rst`` file of its name. ``signoff.csv`` holds
 the figures of each full sign-off run, written by ``signoff run --record``.

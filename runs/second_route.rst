@@ -39,8 +39,8 @@ Clock tree (flow's own figures, placement parasitics): setup +0.257 ns at
 slow, hold +0.131 ns slow and +0.100 ns fast; 284 SRAM pin delay cells and 245
 hold buffers.
 
-Routing: global route 0 overflow (Metal2 63.0%, Metal3 64.0%, Metal4 25.7%,
-Metal5 28.9%), 5.66 m; after repair at global route WNS -0.78 ns; detailed
+Routing: global route 0 overflow (Metal2 63.1%, Metal3 63.7%, Metal4 25.6%,
+Metal5 29.0%), 5.66 m; after repair at global route WNS -0.78 ns; detailed
 route 0 violations, 0 antenna violations, 49 minutes.
 
 ECO (extracted): setup -1.197 ns, TNS -10.6 ns at slow before repair; the
