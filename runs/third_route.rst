@@ -43,12 +43,24 @@ database, with 3,857 nets taken up: first on GRT-0116 (congestion), and, with
 congestion allowed (commit 8865fcc, run by hand), after a clean detailed
 route, on DRT-0352 (congested guides) in the antenna round.
 
+A trial by hand, with a copy of the ECO script outside the repository, routed
+the round incrementally instead (``global_route -start_incremental`` before
+the repairs, ``-end_incremental`` after, trunk wires kept): global route
+passed, detailed routing and two antenna rounds ended with 0 violations and
+0 antenna violations (25 minutes). But the detailed router had taken up some
+trunk nets and left them without wires: on its extracted database the clock
+check found no parasitics on the nets of ``clk_trunk_centre``,
+``clk_trunk_band_0`` and others (1,554 failures), and the trunk report 26 of
+96 nets off Metal4/Metal5. The derate check read setup -1.331 ns at slow
+(TNS -6.9 ns). The trial was not taken into the flow.
+
 Next
 ----
 
 * The ECO must route its changed nets incrementally instead of globally
-  routing the whole database again, and keep the trunk's wires, whose
-  rerouting in ``second_route`` raised skew from 0.68 to 0.80 ns.
+  routing the whole database again, and still give every trunk net that the
+  detailed router takes up a route; rerouting the whole trunk in
+  ``second_route`` raised skew from 0.68 to 0.80 ns.
 * The power estimator's 24-bit sum needs a prefix adder kept through
   synthesis, as the other wide adders have; the register read of the power
   estimator (``second_route``'s worst path) needs its select net buffered
