@@ -109,3 +109,10 @@ max = 18
 [[goal]]
 figure = "bench_max_ds_latency_cycles"
 max = 4
+
+# Outline fixed at RTL freeze: 1964.16 x 1353.24 um, 1.45 to 1, 52% of the core
+# for the frozen netlist's cells and macros
+[[goal]]
+figure = "die_area_um2"
+min = 2657000
+max = 2659000
