@@ -258,6 +258,14 @@ loading every edge, and ``ack_sync`` the acknowledge after its synchronizer:
      - not ``req_sync``
      - drop the acknowledge; IDLE
 
+A read returns the register's value as it stood after edge C + 1. The
+addressed value is selected in two registered steps at C + 2 and C + 3, and the
+commit at C + 4 loads it into the held read data. ``POWER[s]`` is read from the
+stored power, which takes a new value at d + 5, one edge after the pass unit
+sees it. Because a read waits at least four core edges after the capture, and
+the requester cannot see core edges, no read returns an older value than the
+one left by any earlier acknowledged write.
+
 A transfer from a raised ``reg_req`` to ``reg_ack`` takes about 3 ``clk_reg``
 cycles and 7 ``clk_core`` cycles.
 

@@ -11,7 +11,8 @@ module pec_power (
   input  logic [11:0]  dithered_q,
   input  logic [17:0]  dithered_digits_i,
   input  logic [17:0]  dithered_digits_q,
-  output logic [767:0] power_flat
+  output logic [767:0] power_flat,
+  output logic [767:0] power_stored_flat
 );
 
   localparam int SUM_BITS = 28;
@@ -113,6 +114,11 @@ module pec_power (
       power_flat[k*24 +: 24] = latest_select[k] ? latest_power : power[k];
     end
   end
+
+  // The register read takes the stored powers alone, without the bypass, so
+  // that its selection starts from the subband registers and not from the
+  // adder's register beside the pass unit (see the register unit).
+  assign power_stored_flat = power;
 
   // Form the Booth rows of I^2 + Q^2
   // Digits are {negative, double, single}. Rows 0 to 5 square I and rows 6

@@ -32,7 +32,7 @@ module pec_regs (
   output logic [7:0]       subband_write_data,
   input  logic [255:0]     gain_flat,
   input  logic [255:0]     mu_flat,
-  input  logic [32*24-1:0] power_flat,
+  input  logic [32*24-1:0] power_stored_flat,
   input  logic [511:0]     magnitude_flat
 );
 
@@ -84,7 +84,13 @@ module pec_regs (
   logic [7:0]  mu_value;
   logic [15:0] power_value;
   logic [15:0] magnitude_value;
+  logic [15:0] config_pick;
+  logic [7:0]  gain_pick;
+  logic [7:0]  mu_pick;
+  logic [15:0] power_pick;
+  logic [15:0] magnitude_pick;
   logic [15:0] read_value;
+  logic [15:0] read_stage;
   logic [15:0] read_hold;
 
   logic [4:0]  status;
@@ -237,7 +243,15 @@ module pec_regs (
     read_magnitude <= address_group == 3'd5;
   end
 
-  // Select the addressed register for a read
+  // Select the addressed register for a read, in two registered stages
+  // The selects stand from C + 1. At C + 2 each group's 32-way selection is
+  // registered, at C + 3 the groups are combined, and the commit at C + 4
+  // loads the held read data from there. A read so returns the register's
+  // value as it stood after edge C + 1. The power is read from the stored
+  // subband registers, which take a new power one edge after the pass unit
+  // sees it. The selections reach across the die, and a register read has
+  // many core cycles inside its handshake, so none of them shares a cycle
+  // with the commit.
   always_comb begin
     config_value = 16'd0;
     gain_value = 8'd0;
@@ -247,7 +261,7 @@ module pec_regs (
     for (int s = 0; s < 32; s++) begin
       gain_value |= read_index[s] ? gain_flat[s*8 +: 8] : 8'd0;
       mu_value |= read_index[s] ? mu_flat[s*8 +: 8] : 8'd0;
-      power_value |= read_index[s] ? power_flat[s*24+8 +: 16] : 16'd0;
+      power_value |= read_index[s] ? power_stored_flat[s*24+8 +: 16] : 16'd0;
       magnitude_value |= read_index[s] ? magnitude_flat[s*16 +: 16] : 16'd0;
     end
     config_value |= read_index[0] ? 16'hEC10 : 16'd0;
@@ -262,18 +276,26 @@ module pec_regs (
     config_value |= read_index[9] ? {mu_max, mu_min} : 16'd0;
   end
 
-  assign read_value = (read_config ? config_value : 16'd0)
-                    | (read_gain ? {8'd0, gain_value} : 16'd0)
-                    | (read_mu ? {8'd0, mu_value} : 16'd0)
-                    | (read_power ? power_value : 16'd0)
-                    | (read_magnitude ? magnitude_value : 16'd0);
+  always_ff @(posedge clk_core) begin
+    config_pick <= read_config ? config_value : 16'd0;
+    gain_pick <= read_gain ? gain_value : 8'd0;
+    mu_pick <= read_mu ? mu_value : 8'd0;
+    power_pick <= read_power ? power_value : 16'd0;
+    magnitude_pick <= read_magnitude ? magnitude_value : 16'd0;
+  end
+
+  assign read_value = config_pick | {8'd0, gain_pick} | {8'd0, mu_pick} | power_pick | magnitude_pick;
+
+  always_ff @(posedge clk_core) begin
+    read_stage <= read_value;
+  end
 
   // Hold the read data for clk_reg
   // This register has no reset, so an acknowledge that survives a core reset
   // still returns the value read before it.
   always_ff @(posedge clk_core) begin
     if (commit_read) begin
-      read_hold <= read_value;
+      read_hold <= read_stage;
     end
   end
 

@@ -62,6 +62,7 @@ module privet_ec #(
   logic [255:0] gain_flat;
   logic [255:0] mu_flat;
   logic [767:0] power_flat;
+  logic [767:0] power_stored_flat;
   logic [511:0] magnitude_flat;
 
   logic                 pass_start;
@@ -170,7 +171,8 @@ module privet_ec #(
     .dithered_q(dithered_q),
     .dithered_digits_i(dithered_digits_i),
     .dithered_digits_q(dithered_digits_q),
-    .power_flat(power_flat)
+    .power_flat(power_flat),
+    .power_stored_flat(power_stored_flat)
   );
 
   // History banks and memory clear
@@ -342,7 +344,7 @@ module privet_ec #(
     .subband_write_data(subband_write_data),
     .gain_flat(gain_flat),
     .mu_flat(mu_flat),
-    .power_flat(power_flat),
+    .power_stored_flat(power_stored_flat),
     .magnitude_flat(magnitude_flat)
   );
 
