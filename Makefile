@@ -45,11 +45,14 @@ ci-flow: $(FLOW)/7_stitch.odb check-flow check-floorplan check-floorplan-fault c
 # Synthesis
 synth: $(FLOW)/synth/privet_ec.v
 
-$(eval $(call stamp,synth,rtl/files.f $(RTL) flow/synth.tcl flow/config.tcl))
+$(eval $(call stamp,synth,rtl/files.f $(RTL) flow/synth.tcl flow/config.tcl flow/lcu_prefix_cells.v flow/synth_timing.tcl))
 
+# Synthesize, then time the netlist without wires, with the worst path into each register bus
 $(FLOW)/synth/privet_ec.v: $(STAMPS)/synth.sha
 	mkdir -p $(LOGS)
-	yosys -c flow/synth.tcl -l $(LOGS)/synth.log | grep -E "^(ERROR|Warning)|synthesis of" 
+	yosys -c flow/synth.tcl -l $(LOGS)/synth.log | grep -E "^(ERROR|Warning)|synthesis of"
+	$(OPENROAD) flow/synth_timing.tcl > $(LOGS)/synth_timing.log 2>&1 || { tail -n 5 $(LOGS)/synth_timing.log; rm -f $@; exit 1; }
+	grep "^synthesized netlist" $(LOGS)/synth_timing.log
 
 synth-lanes3: $(FLOW)/synth_lanes3/privet_ec.v
 

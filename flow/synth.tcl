@@ -30,7 +30,10 @@ hierarchy -check -top $design
 
 # Elaborate and flatten
 synth -top $design -flatten -run :fine
-synth -top $design -run fine:check -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# Carries of 16 bits and more are mapped to library cells here, so that ABC, which relaxes
+# every path to its own worst delay, cannot fold them back into a ripple
+synth -top $design -run fine:check -noabc -extra-map flow/lcu_prefix_cells.v \
+    -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt_clean -purge
 
 # Keep register names for equivalence
@@ -48,12 +51,12 @@ dfflibmap -liberty $cell_lib {*}$dont_use_args
 opt
 setundef -zero
 
-# Map logic for the clock period at the slow corner
+# Map logic for the delay target at the slow corner
 set constraints [open $out_dir/abc.constr w]
 puts $constraints "set_driving_cell $abc_driver"
 puts $constraints "set_load $abc_load_ff"
 close $constraints
-abc -D $clock_period_ps -liberty $cell_lib {*}$dont_use_args -constr $out_dir/abc.constr
+abc -D $abc_delay_ps -liberty $cell_lib {*}$dont_use_args -constr $out_dir/abc.constr
 
 # Tie constants and clean up
 splitnets
@@ -66,4 +69,4 @@ opt_clean -purge
 tee -o $out_dir/check.txt check -mapped
 tee -o $out_dir/stat.txt stat {*}[concat {*}[lmap lib $slow_libs {list -liberty $lib}]]
 write_verilog -noattr -noexpr -nohex -nodec $out_dir/$design.v
-puts "synthesis of $design with LANES=$lanes took [expr {[clock seconds] - $start}] s"
+puts "synthesis of $design with LANES=$lanes at an ABC delay target of $abc_delay_ps ps took [expr {[clock seconds] - $start}] s"
