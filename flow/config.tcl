@@ -66,6 +66,17 @@ set sdc(shift) constraints/privet_ec_shift.sdc
 
 # Synthesis
 set clock_period_ps 7270
+# ABC's delay target is the clock period less what its delay model leaves out: the aging
+# derate, the setup uncertainty, the flop's clock-to-output and setup, and the routed wire
+# (see the specification, "Synthesis delay target")
+set aging_derate 1.12
+set setup_uncertainty_ps 218
+set flop_overhead_ps 450
+set wire_share 0.30
+set abc_delay_ps [expr {round(($clock_period_ps / $aging_derate - $setup_uncertainty_ps - $flop_overhead_ps) * (1.0 - $wire_share))}]
+if {[info exists ::env(ABC_DELAY_PS)] && $::env(ABC_DELAY_PS) ne ""} {
+    set abc_delay_ps $::env(ABC_DELAY_PS)
+}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # Repairs after synthesis also leave out the weakest buffer: on the routed wires of the first
 # routed run its chains drove the reset and select nets at 0.4 to 0.9 ns a stage.
@@ -77,8 +88,12 @@ set abc_driver sg13g2_buf_4
 set abc_load_ff 6.0
 
 # Floorplan
+# The outline was fixed at RTL freeze, from the frozen netlist at 52% utilization and 1.45 to 1
+# (see the specification, "Outline"), so later netlists keep it.
 set utilization 0.52
 set aspect_ratio 1.45
+set die_size {1964.16 1353.24}
+set utilization_ceiling 0.60
 # Margins are whole tracks and sites in x and whole rows in y
 set core_margin {10.08 11.34}
 set site CoreSite
@@ -104,6 +119,10 @@ set row_halo 2.0
 # Pins
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
+# The clock pins stand on the trunk's own layer, so the trunk leaves them without a jog below it
+set clock_pins {clk_core clk_reg}
+set clock_pin_layer Metal4
+set clock_pin_size {0.4 1.0}
 set north_pins {clk_core clk_reg rst_core_n rst_reg_n test_mode scan_en scan_in* scan_out* reg_*}
 set west_pins {ds_*}
 set east_pins {rx_* ec_*}
@@ -128,6 +147,8 @@ set synchronizer_first_stage {_sync\W+first_stage\W}
 
 # Placement
 set place_density 0.60
+# Signal wire estimate against extraction, from the third routed run (see set_parasitics)
+set wire_scale 1.25
 
 # Repair
 set port_buffer sg13g2_buf_4

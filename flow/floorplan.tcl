@@ -30,28 +30,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the die from the utilization and aspect ratio
-# The die is the 1.45:1 outline, and the core inside its margins holds cells and macros at 52%.
+# Place the fixed outline, with the core inside its margins
 lassign $core_margin margin_x margin_y
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set linear [expr {2.0 * $margin_x + 2.0 * $aspect_ratio * $margin_y}]
-set constant [expr {4.0 * $margin_x * $margin_y - $core_target}]
-set die_height [expr {($linear + sqrt($linear * $linear - 4.0 * $aspect_ratio * $constant)) / (2.0 * $aspect_ratio)}]
-set die_width [expr {$aspect_ratio * $die_height}]
-
-# Snap the core to whole sites and rows
-foreach lib [[ord::get_db] getLibs] {
-    set found [$lib findSite $site]
-    if {$found ne "NULL"} {
-        set site_master $found
-    }
-}
-set site_width [ord::dbu_to_microns [$site_master getWidth]]
-set row_height [ord::dbu_to_microns [$site_master getHeight]]
-set core_width [expr {round(($die_width - 2.0 * $margin_x) / $site_width) * $site_width}]
-set core_height [expr {round(($die_height - 2.0 * $margin_y) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2.0 * $margin_x}]
-set die_height [expr {$core_height + 2.0 * $margin_y}]
+lassign $die_size die_width die_height
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
@@ -80,6 +61,9 @@ puts $report "macro_area_um2 [format %.1f $macro_area]"
 puts $report "utilization_pct [format %.2f $utilization_pct]"
 close $report
 puts "die [format %.2f $die_width] x [format %.2f $die_height] um, utilization [format %.2f $utilization_pct]%"
+if {$utilization_pct > 100.0 * $utilization_ceiling} {
+    fail "utilization [format %.2f $utilization_pct]% is over the ceiling of [expr {100.0 * $utilization_ceiling}]%"
+}
 
 report_stage 1_floorplan $start
 write_stage 1_floorplan

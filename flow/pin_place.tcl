@@ -84,6 +84,13 @@ set middle [expr {[llength $others] / 2}]
 set north [linsert $others $middle clk_core]
 spread_pins $north $pin_layer_vertical north $gap_x0 $gap_x1 $track_pitch_x
 
+# Move the clock pins up to the trunk's layer, in their places
+foreach port $clock_pins {
+    set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    place_pin -pin_name $port -layer $clock_pin_layer -location [list $x $die_y1] -pin_size $clock_pin_size -force_to_die_boundary
+}
+
 # Put the west and east ports beside the upper band, between the middle strip and the tap banks
 set band_y0 [expr {[microns [[set box(history_0)] yMax]] + $margin}]
 set band_y1 [expr {[microns [[set box(tap_bank_0)] yMin]] - $margin}]

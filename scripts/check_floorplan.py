@@ -13,6 +13,8 @@ LIMITS = "signoff/privet_ec.limits.toml"
 # Targets of the specification's floorplan
 UTILIZATION_PCT = 52.0
 UTILIZATION_TOLERANCE_PCT = 1.0
+UTILIZATION_CEILING_PCT = 60.0
+DIE_UM = (1964.16, 1353.24)
 ASPECT_RATIO = 1.45
 ASPECT_TOLERANCE = 0.01
 MIDDLE_STRIP_FRACTION = (0.35, 0.45)
@@ -22,6 +24,7 @@ ORIENTATION = {"tap_bank": "R0", "history": "MX", "integrator": "MX"}
 CHAINS = {"clk_core": 8, "clk_reg": 1}
 PIN_SIDES = [("ds_", "west"), ("rx_", "east"), ("ec_", "east")]
 PIN_LAYERS = {"Metal2", "Metal3"}
+CLOCK_PIN_LAYER = "Metal4"
 
 failures = []
 
@@ -129,11 +132,21 @@ def main():
     core = block.getCoreArea()
     aspect = die.dx() / die.dy()
     check(abs(aspect - ASPECT_RATIO) <= ASPECT_TOLERANCE * ASPECT_RATIO, f"die aspect ratio {aspect:.4f}")
+    die_size = (microns(block, die.dx()), microns(block, die.dy()))
+    check(die_size == DIE_UM, f"die {die_size[0]:.2f} x {die_size[1]:.2f} um, fixed outline {DIE_UM[0]} x {DIE_UM[1]} um")
+    check(" ".join(f"{size:g}" for size in DIE_UM) == settings["die_size"].strip("{}"), f"die size setting {settings['die_size']}")
+    die_area = die_size[0] * die_size[1]
+    goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    check(len(goals) == 1, "one die area goal in the limits")
+    for goal in goals:
+        check(goal["min"] <= die_area <= goal["max"], f"die area {die_area:.0f} um2 within {goal['min']} to {goal['max']}")
+
+    # Utilization from the 52% start at freeze, up to the ceiling that placement density leaves
     used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts())
     utilization = 100.0 * used / (core.dx() * core.dy())
-    check(abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-          f"utilization {utilization:.2f}% of cells and macros over the core")
-    die_size = (microns(block, die.dx()), microns(block, die.dy()))
+    check(UTILIZATION_PCT - UTILIZATION_TOLERANCE_PCT <= utilization <= UTILIZATION_CEILING_PCT,
+          f"utilization {utilization:.2f}% of cells and macros over the core, "
+          f"{utilization - UTILIZATION_PCT:+.2f} points from the {UTILIZATION_PCT}% start")
 
     # Macros of the placed design
     print(f"checking the placement in {placed_path}")
@@ -213,7 +226,8 @@ def main():
                     placed = shape.xMax() == die.xMax()
                 else:
                     placed = shape.yMax() == die.yMax() and gap_west <= shape.xMin() and shape.xMax() <= gap_east
-                if not placed or layer not in PIN_LAYERS:
+                layers = {CLOCK_PIN_LAYER} if name.startswith("clk_") else PIN_LAYERS
+                if not placed or layer not in layers:
                     wrong.append(f"{name} ({layer})")
     check(not wrong, "pins on their sides and layers" + (": " + ", ".join(wrong[:8]) if wrong else ""))
 

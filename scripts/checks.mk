@@ -73,7 +73,7 @@ fault-trunk:
 
 fault-utilization:
 	ODB=$(CHECK_FLOORPLAN_ODB) FAULT_ODB=$(FAULT_DIR)/utilization/wide_die.odb $(OPENROAD_TCL) tests/faults/utilization_wide_die.tcl
-	$(EXPECT_FAILURE) fault-utilization "out of range: utilization, aspect ratio" $(FAULT_DIR)/utilization/check.log \
+	$(EXPECT_FAILURE) fault-utilization "out of range: outline, utilization, aspect ratio" $(FAULT_DIR)/utilization/check.log \
 	  $(OPENROAD_PYTHON) scripts/utilization.py --odb $(FAULT_DIR)/utilization/wide_die.odb
 
 fault-derate:

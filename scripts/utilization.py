@@ -9,6 +9,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--odb", default="build/flow/1_floorplan.odb")
 parser.add_argument("--utilization", type=float, default=52.0)
 parser.add_argument("--utilization-tolerance", type=float, default=1.0)
+parser.add_argument("--utilization-ceiling", type=float, default=60.0)
+parser.add_argument("--die", type=float, nargs=2, default=(1964.16, 1353.24))
 parser.add_argument("--aspect", type=float, default=1.45)
 parser.add_argument("--aspect-tolerance", type=float, default=0.02)
 arguments = parser.parse_args()
@@ -63,15 +65,22 @@ if cells == 0:
     fail("the layout has no standard cells")
 print(f"utilization: {cells} cells, {cell_area:.0f} um2; {macros} macros, {macro_area:.0f} um2; {skipped} fill or tap cells left out")
 
-# Judge both figures
+# Judge the outline and the utilization
+# The outline is fixed at freeze for 52% of the frozen netlist; a later netlist may raise the
+# figure from there, up to the ceiling that the placement density leaves.
 utilization = 100.0 * (cell_area + macro_area) / core_area
 aspect = die_width / die_height
+low = arguments.utilization - arguments.utilization_tolerance
 figures = (
-    f"utilization {utilization:.2f}% (target {arguments.utilization} +/- {arguments.utilization_tolerance}), "
+    f"die {die_width:.2f} x {die_height:.2f} um (fixed {arguments.die[0]} x {arguments.die[1]}), "
+    f"utilization {utilization:.2f}% ({utilization - arguments.utilization:+.2f} points from the "
+    f"{arguments.utilization}% start, allowed {low} to {arguments.utilization_ceiling}), "
     f"aspect {aspect:.3f} (target {arguments.aspect} +/- {arguments.aspect_tolerance})"
 )
 problems = []
-if abs(utilization - arguments.utilization) > arguments.utilization_tolerance:
+if abs(die_width - arguments.die[0]) > 0.005 or abs(die_height - arguments.die[1]) > 0.005:
+    problems.append("outline")
+if not low <= utilization <= arguments.utilization_ceiling:
     problems.append("utilization")
 if abs(aspect - arguments.aspect) > arguments.aspect_tolerance:
     problems.append("aspect ratio")
