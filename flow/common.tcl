@@ -100,8 +100,18 @@ proc read_constraints {mode {free 0}} {
 }
 
 # Set the wire parasitics of the platform and the signal layers
+# The estimate's signal wire values are the platform's, scaled to the routed design
+# On the third routed run's database, extraction gave 1.25 times the capacitance that the
+# placement estimate gave over a sample of 3,003 nets, and 1.5 times on nets over 50 fF.
 proc set_parasitics {} {
     source $::rc_script
+    set rc_file [open $::rc_script]
+    set rc_text [read $rc_file]
+    close $rc_file
+    if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $rc_text -> resistance capacitance]} {
+        fail "no signal wire values in $::rc_script"
+    }
+    set_wire_rc -signal -resistance [expr {$resistance * $::wire_scale}] -capacitance [expr {$capacitance * $::wire_scale}]
     set_routing_layers -signal [join $::signal_layers -]
     set_global_routing_layer_adjustment [join $::signal_layers -] $::routing_adjustment
 }

@@ -7,9 +7,9 @@ read_constraints func
 set_parasitics
 set_dont_use $dont_use_cells
 
-# Place for wire length and routing
+# Place for timing, wire length and routing
 utl::teeStringBegin
-global_placement -density $place_density -routability_driven -pad_left 1 -pad_right 1
+global_placement -density $place_density -routability_driven -timing_driven -pad_left 1 -pad_right 1
 set placement_log [utl::teeStringEnd]
 estimate_parasitics -placement
 
