@@ -4,7 +4,7 @@ DESIGN := privet_ec
 CORNERS_ALL := slow typ fast
 BACKEND_SHOW := "^(stage|FLOW FAIL|Error|\[ERROR)|^clk_core|^clock|^gated|^latest|^padded|^timing|^wns|^tns|^worst|^eco|^extracted|^views|^final|overflow|Number of violations|GRT-0012"
 
-.PHONY: cts route eco eco-sizing final views picture
+.PHONY: cts route eco eco-sizing final picture
 
 cts: $(FLOW)/cts/$(DESIGN).odb
 
@@ -15,9 +15,6 @@ eco: $(FLOW)/eco/$(DESIGN).odb
 eco-sizing: $(FLOW)/eco_sizing/$(DESIGN).odb
 
 final: $(FLOW)/final/$(DESIGN).gds
-
-views: $(foreach corner,$(CORNERS_ALL),$(FLOW)/views/$(DESIGN)_$(corner).lib) \
-       $(foreach mode,func shift,$(FLOW)/views/$(DESIGN)_$(mode).sdc)
 
 picture: $(FLOW)/images/layout.png
 
@@ -56,14 +53,8 @@ $(FLOW)/final/$(DESIGN).gds: $(STAMPS)/final.sha $(FLOW)/eco_sizing/$(DESIGN).od
 
 $(FLOW)/final/$(DESIGN).odb: $(FLOW)/final/$(DESIGN).gds
 
-# Hand-off views, one corner a session
-$(FLOW)/views/$(DESIGN)_%.lib: $(STAMPS)/views.sha $(FLOW)/final/$(DESIGN).odb $(FLOW)/final/$(DESIGN)_slow.spef
-	mkdir -p $(LOGS) $(FLOW)/views
-	CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log | grep -E $(BACKEND_SHOW)
-
-$(FLOW)/views/$(DESIGN)_%.sdc: $(STAMPS)/views.sha $(FLOW)/final/$(DESIGN).odb
-	mkdir -p $(LOGS) $(FLOW)/views
-	MODE=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log | grep -E $(BACKEND_SHOW)
+# Hand-off views
+include flow/views.mk
 
 # Layout picture for the README
 $(FLOW)/images/layout.png: $(FLOW)/final/$(DESIGN).gds scripts/layout_picture.py
