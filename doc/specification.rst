@@ -397,6 +397,12 @@ keeps the newest sum in one register at d + 4 and copies it into the
 subband's register at d + 5, reading it from the newest register meanwhile,
 so P[s] is seen updated at d + 4.
 
+Register read. The read selects stand from C + 1. Each group's 32-way
+selection is registered at C + 2, the groups are combined at C + 3, and the
+commit at C + 4 loads the held read data, so a read returns the value after
+edge C + 1. The power is read from the stored subband registers. Each of these
+selections spans the die, and no two of them share a cycle.
+
 RTL freeze
 ----------
 
@@ -420,6 +426,34 @@ top and bottom:
      - 1944.00 x 1330.56 um, 2,586,609 um2
    * - utilization at the floorplan
      - 52.05% (cells and macros over the core)
+
+The floorplan places these figures as they stand (flow setting ``die_size``),
+so a later netlist moves only the utilization. The floorplan checks hold the
+die to the outline and to its area goal, and the utilization between 51% and
+60%. At 60% the standard cells would take (0.60 x 2,586,609 - 526,766) /
+2,059,843 = 50% of the area that the macros leave, which keeps them below the
+0.60 target density of global placement with room for the clock tree, the
+repair buffers and the antenna diodes.
+
+Synthesis and estimates
+-----------------------
+
+ABC maps logic for a delay target of (7,270 / 1.12 - 218 - 450) x 0.7 =
+4,076 ps: the period with the late cell derate taken out, less the setup
+uncertainty, the clock-to-output and setup of a flip-flop without derate
+(450 ps), and 30% of what remains for routed wire. ABC relaxes every path that
+its own model puts below its worst delay, which in this design is about 4.0 ns,
+so the target alone does not hold the wide sums. Every carry of 16 bits or
+more is therefore built in synthesis as a Kogge-Stone prefix of library cells,
+which ABC leaves as it is. The report ``synth/timing.txt`` gives the worst path
+into every register bus without wires.
+
+The placement and tree stages estimate signal wires with the platform's
+values scaled by 1.25. On a routed database of the frozen netlist, extraction
+gave 1.25 times the capacitance of the placement estimate over 3,003 sampled
+nets and 1.5 times on nets over 50 fF, and the worst single path lost 1.7 ns
+between the estimate and extraction. Setup is repaired after the tree with a
+margin of 0.25 ns for the long nets that the scale still underestimates.
 
 Floorplan
 ---------
@@ -467,8 +501,12 @@ The ``clk_core`` pin is on the north edge. A hand-built trunk of
 sg13g2_buf_16 stages runs from it to the die centre and spreads from there as
 an H-tree, with the tree builder used for the leaves. Trunk nets, from the
 root to the nets before the leaf buffers, carry a non-default rule of double
-width and spacing and are routed on Metal4 and Metal5. Only the via stacks
-and landing shapes at cell pins lie below Metal4. Skew over every sink, macro
+width and spacing and are routed on Metal4 and Metal5. The clock pins stand on
+Metal4. Only the via stacks and landing shapes at cell pins lie below Metal4. A
+landing may run up to 1 um from the pin, which covers the Metal2 and Metal3
+pads of a via stack stretched by up to two 0.48 um tracks to meet a Metal4
+track. The trunk report lists any longer shape below Metal4 with its length
+as routed wire. Skew over every sink, macro
 clock pins included, stays within 0.6 ns, insertion delay within 2.7 ns at
 the slow corner, and clock transition within 0.45 ns at every corner. SRAM
 inputs meet their hold time of up to about 1 ns at slow with delay cells; the

@@ -2,8 +2,8 @@ Placement after the RTL restaging
 =================================
 
 Run ``make place`` on commit 9aafda8, from a clean build folder, 4 threads.
-It is the placement that closes the trial-netlist milestone: the placed design
-at the slow corner is within 0.29 ns of the 7.27 ns period.
+It is the first placement of the trial netlist that came within 0.29 ns of the
+7.27 ns period at the slow corner.
 
 Cause
 -----
