@@ -144,12 +144,13 @@ include scripts/checks.mk
 include tb/bench.mk
 include formal/formal.mk
 
-# Full sign-off: the layout and its views, the project's own checks with their fault
-# demonstrations, and every check of the sign-off tool, with its figures recorded. Every part
+# Full sign-off: the layout and its views, the project's own checks and the view checks with
+# their fault demonstrations, and every check of the sign-off tool, with its figures recorded. Every part
 # runs even when an earlier one fails, and the target fails if any part did.
-signoff: final views picture
+signoff: final picture
 	status=0; \
-	$(MAKE) -k checks faults || status=1; \
+	$(MAKE) views || status=1; \
+	$(MAKE) -k checks faults views-faults || status=1; \
 	signoff run $(SIGNOFF) -j $(THREADS) --record || status=1; \
 	exit $$status
 

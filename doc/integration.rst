@@ -1,95 +1,308 @@
 Privet-EC integration notes
 ===========================
 
-These notes tell a chip that places ``privet_ec`` what the block assumes of
-it. Ports, registers and the handshake are in the interface description; the
-function and the timing of every state change are in the specification. The
-figures below name the run that made them (see ``runs/``).
+``privet_ec`` is one flat hard block on IHP SG13G2, 1964.16 x 1353.24 um,
+with six SRAM macros inside. These notes tell you how to place it, feed it,
+clock it and time it at the chip. Ports, registers and the handshake are in
+the interface description; the function and the timing of every state change
+are in the specification.
+
+The block is **not signed off**. Every open sign-off item stands in
+``signoff/pending`` with its figure and the run that measured it. The views
+and figures below come from the final database of run ``second_route``
+(commit 5a51fd3), the last run that reached a final layout; where a figure
+must come from the release run, the text says so.
+
+Placing the block
+-----------------
+
+Signal pins sit on the north, west and east edges, none on the south edge.
+North pins are on Metal2, west and east pins on Metal3, each 0.20 um wide
+along the edge and 1.00 um deep. The block uses Metal1 to Metal5 for signals
+and Metal5 and TopMetal1 for its grid. TopMetal2 is empty over the whole
+block and belongs to the chip, and you must not route chip signals on
+TopMetal1 or below over it.
+
+The pin map below is generated from the final layout by
+``scripts/pin_map.py``; ``make views`` fails when the layout's pins differ
+from it. The pins were placed at the pin stage and have not moved since.
+
+.. include:: pin_map.rst
+
+Supplies
+--------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal and
+1.08 V at the slow corner. Its supply pins are the upright TopMetal1 straps of
+its grid, listed at the end of the pin map (3.0 um wide, one strap of each net
+every 75.6 um, the nets alternating).
+
+You must run horizontal TopMetal2 straps over the block, each net every
+100 um, ``VDD`` at 25 um above the die's lower edge plus whole multiples of
+100 um and ``VSS`` at 75 um plus whole multiples of 100 um, with vias to every
+TopMetal1 strap of its net that each crosses. The static IR-drop check feeds
+the grid at exactly those crossings (``signoff/privet_ec.power.toml``,
+written from the final layout by ``scripts/ir_sources.py``), so the block's
+drop figure holds only with them, and the drop of your own grid adds to it.
+A chip grid with another pitch or offset, or fewer vias, must repeat the
+check with its own points.
+The check treats each SRAM by its abstract (supply pins and Liberty current),
+so the drop inside the macros is an estimate. Keep 5 um between your
+TopMetal2 lines where one is wider than 5 um and they run side by side for
+more than 50 um (TM2.bR), since the block's own check of that rule covers
+only the block.
+
+Clocks and port timing
+----------------------
+
+``clk_core`` (7.27 ns, 137.5 MHz) and ``clk_reg`` (40 ns, 25 MHz) are
+asynchronous to each other; both run at 50 ns in scan shift. Both pins are on
+the north edge, on Metal2. The block's tree starts at each pin (a hand-built
+trunk on ``clk_core``), and the model's clock arcs count from the pin, so
+your tree's slew at the pin adds to them.
+
+Every input and every output is registered at its port. The port budgets of
+the constraints count from the mean clock arrival at the block's registers
+(the registers nearest that mean serve as reference): inputs on the west side
+arrive at most 4.7 ns after it, receive inputs at most 3.3 ns, register-port
+inputs at most 20 ns on ``clk_reg``. For outputs the outside takes 4.7 ns
+(west), 2.9 ns (cancelled) and 20 ns (register port) before the next edge at
+that same mean. Resets and test inputs have half a period of their own clock.
+Minimum delays are 0 on every port, and a setup uncertainty of 3% of the
+period and a hold uncertainty of 50 ps apply on top. You must therefore
+balance the chip's clock at the registers that talk to the block to the
+block's mean insertion delay, and meet the budgets from there.
+
+The table gives the block's own port timing at the slow corner, from the block
+session of ``make views`` on its layout and parasitics, with every arc taken as
+the timing model defines it: setup and hold relative to the clock edge at the
+block's pin (worst over the ports of the row and both data edges),
+clock-to-output from that edge at a load of 20 fF, and the clock arrival at the
+block's registers. The last column has the derates of the constraints in
+force (0.95 early and 1.12 late on cells, 0.95 and 1.05 on nets) and is what
+the shipped slow model holds. The column before it is the model as
+``write_timing_model`` writes it: that command sets every derate aside, so
+its arcs are nominal and would hide 0.1 to 0.4 ns of setup, hold and
+clock-to-output at the chip. Figures of run ``second_route``; the release run's table is written to
+``build/flow/views/privet_ec_port_timing.rst`` and replaces this one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Arc (ns)
+     - Stock model, no derate
+     - Block with derates
+   * - downstream in
+     - clk_core
+     - setup, hold
+     - -0.663 / 0.799
+     - -0.491 / 1.031
+   * - receive in
+     - clk_core
+     - setup, hold
+     - 0.442 / 1.142
+     - 0.745 / 1.360
+   * - register port in
+     - clk_reg
+     - setup, hold
+     - 0.890 / -0.131
+     - 1.014 / -0.074
+   * - rst_core_n
+     - clk_core
+     - setup, hold
+     - -0.799 / 0.837
+     - -0.619 / 1.079
+   * - rst_reg_n
+     - clk_reg
+     - setup, hold
+     - 0.579 / -0.541
+     - 0.688 / -0.458
+   * - scan_in[0:7]
+     - clk_core
+     - setup, hold
+     - -0.532 / 1.174
+     - -0.334 / 1.396
+   * - scan_in[8]
+     - clk_reg
+     - setup, hold
+     - 0.689 / -0.578
+     - 0.797 / -0.496
+   * - dithered out
+     - clk_core
+     - clock to output, max / min
+     - 3.032 (one arc)
+     - 3.383 / 2.686
+   * - cancelled out
+     - clk_core
+     - clock to output, max / min
+     - 3.441 (one arc)
+     - 3.841 / 2.694
+   * - register port out
+     - clk_reg
+     - clock to output, max / min
+     - 1.232 (one arc)
+     - 1.378 / 0.862
+   * - scan_out[0:7]
+     - clk_core
+     - clock to output, max / min
+     - 3.568 (one arc)
+     - 3.984 / 2.556
+   * - scan_out[8]
+     - clk_reg
+     - clock to output, max / min
+     - 1.207 (one arc)
+     - 1.350 / 1.071
+   * - clk_core insertion
+     - clk_core
+     - earliest / mean / latest
+     - 1.602 / 1.963 / 2.351
+     - 1.522 / 2.022 / 2.602
+   * - clk_reg insertion
+     - clk_reg
+     - earliest / mean / latest
+     - 0.380 / 0.388 / 0.406
+     - 0.361 / 0.400 / 0.452
+
+The scan rows are timed with the functional constraints. At the fast corner the
+same table (from ``privet_ec_fast_ports.txt``) gives a hold arc of 0.501 ns
+on the downstream inputs, 0.647 ns on the receive inputs and 0.005 ns on the
+register-port inputs, and a minimum clock-to-output of 1.189 ns on the
+dithered outputs and 1.205 ns on the cancelled outputs, with a mean
+``clk_core`` insertion of 0.951 ns (run ``second_route``).
+
+When you time the chip with the models, note that:
+
+* The derates are inside the model, so exempt the block's instance from your
+  own cell derate (``set_timing_derate -cell_delay -early 1.0`` and
+  ``-late 1.0`` on the instance), or they count twice.
+* A Liberty arc holds one clock-to-output, the latest. Check hold at the
+  block's outputs against the minimum in the table above, or time the chip
+  flat with the logic netlist and the SPEF of each corner.
+* Each model was written with its corner alone loaded, so the fast model
+  carries the fast clock-to-output.
+* The clock arcs are the earliest and latest arrival at any register. The
+  mean, which the budgets count from, is in the table and in the block
+  session's report ``privet_ec_CORNER_ports.txt``.
+* The model is of ``func`` mode. For scan shift (50 ns) the shift constraints
+  and the netlist apply.
+
+Resets and the memory clear
+---------------------------
+
+``rst_core_n`` and ``rst_reg_n`` are active low, asserted asynchronously and
+released through two-stage synchronizers, each at least two periods of its own
+clock long (14.6 ns and 80 ns). Both must be asserted after power-up.
+
+After ``rst_core_n`` rises the block clears all six SRAMs, one word a cycle,
+and becomes ready at the 258th ``clk_core`` edge. Until then it ignores every
+sample at its inputs, sets no status bit, keeps its data outputs at 0 with
+their valids low, and holds register requests unacknowledged; a request made
+meanwhile is served once the core is ready. The specification gives the cycle
+of each step and the interface description what each reset alone does to a
+register transfer in flight. In ``test_mode`` the synchronizers are bypassed
+and the core is ready two edges sooner.
+
+Test
+----
+
+``test_mode`` and ``scan_en`` must be tied low in function. In scan shift both
+are high, the clock gates are held open, and nine chains run from
+``scan_in[i]`` to ``scan_out[i]``: eight on ``clk_core`` (964 or 965
+flip-flops each) and one on ``clk_reg`` (50). No chain crosses a clock
+domain, and the four synchronizer first stages are not on a chain.
+``make scan-flush`` shifts a pattern through every chain of the final netlist.
+Each SRAM's ``A_DLY`` and ``B_DLY`` are tied to 1, as its datasheet asks, and
+its built-in self-test ports are tied off; the block offers no memory test of
+its own.
 
 Hand-off views
 --------------
 
-``make final views`` writes every view from the committed sources:
+``make views`` writes every view from the final database and its parasitics
+into ``build/flow/views``, checks each one and fails on a broken view.
+``make views-faults`` shows each check failing on a deliberately broken copy.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File under ``build/flow/``
-     - Note
+     - File
+     - Corner or mode
+     - Content and check
    * - layout
-     - ``final/privet_ec.gds``
-     - cells and SRAMs merged; no shape on TopMetal2
+     - ``privet_ec.gds``
+     - all
+     - cells and SRAMs merged; ``scripts/gds_topmetal2.py`` finds no
+       TopMetal2 shape
    * - abstract
-     - ``views/privet_ec.lef``
-     - written from the final database
-   * - netlist
-     - ``final/privet_ec.v``
-     - without fill cells, scan stitched
+     - ``privet_ec.lef``
+     - all
+     - pins on the layers and at the positions of the layout, supplies as
+       TopMetal1 straps, obstructions over the whole block on Metal1 to
+       TopMetal1 and none on TopMetal2; checked pin by pin against the
+       database
+   * - LVS netlist
+     - ``privet_ec_lvs.v``
+     - all
+     - every cell, fill and antenna diodes included, with ``VDD`` and
+       ``VSS`` ports; scan stitched; cell counts checked against the database
+   * - logic netlist
+     - ``privet_ec.v``
+     - all
+     - without fill and antenna diodes, no supplies; scan stitched; for
+       simulation and timing
    * - timing model
-     - ``views/privet_ec_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - one session a corner, so that no corner's delays leak into another's;
-       the clock ports' driving cell is left out, since the chip's tree takes
-       its place
+     - ``privet_ec_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - slow 1.08 V 125 C, typical 1.2 V 25 C, fast 1.32 V -40 C (SRAMs
+       -55 C, the coldest view the kit ships), ``func``
+     - written in one session a corner without the clock ports' driving
+       cell; every arc replaced by the block's figure with the derates in
+       force, and checked against the block session's report
+   * - port report
+     - ``privet_ec_slow_ports.txt``, ``_typ``, ``_fast``
+     - each corner, ``func``
+     - every arc nominal and derated, minimum clock-to-output, mean insertion
    * - parasitics
-     - ``views/privet_ec_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - the kit's nominal extraction rules, capacitance scaled by 1.12 and
-       0.88 for the slow and fast corners
+     - ``privet_ec_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - each corner
+     - the kit's nominal extraction, capacitance scaled by 1.12 and 0.88 for
+       the slow and fast corners
    * - constraints
-     - ``views/privet_ec_func.sdc``, ``views/privet_ec_shift.sdc``
-     - as the tools read them, with the tree built and the derates of the
-       long-life grade (0.95 early and 1.12 late on every cell, SRAMs
-       included; 0.95 and 1.05 on nets)
+     - ``privet_ec_func.sdc``, ``privet_ec_shift.sdc``
+     - each mode
+     - as the timer holds them, with the tree built and the port budgets
+       resolved against one reference register for all three corners; no
+       file sourced; the derates of the long-life grade checked
    * - trunk report
-     - ``../checks/trunk_report.txt`` (``make check-trunk``)
-     - every trunk net with its layers, width and wire length below Metal4
+     - ``privet_ec_trunk.txt``
+     - all
+     - every ``clk_core`` trunk net with its rule, and per layer its wire
+       length and widths, then the verdict of ``scripts/trunk_report.py``
+   * - pin map
+     - ``privet_ec_pins.rst``
+     - all
+     - the table above, compared with ``doc/pin_map.rst``
 
-Supplies
---------
+The logic netlist leaves out the 150 antenna diodes, whose input pins the SPEF
+still names, so a timer reading both warns about them and leaves out their
+small pin capacitance.
 
-The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal (1.08 V
-at the slow corner). Its supply pins are the upright TopMetal1 straps of its
-grid (3.0 um wide, one strap of each net every 75.6 um, the two nets
-alternating). TopMetal2 is
-left empty for the chip.
+What was run
+------------
 
-The static IR-drop figure assumes that the chip runs horizontal TopMetal2
-straps every 100 um over the block, ``VDD`` straps 25 um above the die's
-lower edge plus whole multiples of 100 um and ``VSS`` straps 75 um above it
-plus whole multiples of 100 um, each joined by vias to every block TopMetal1
-strap of its net that it crosses. The sign-off IR check feeds the grid at
-exactly those crossings (``signoff/privet_ec.power.toml``, generated from the
-final layout by ``make ir-sources``). A chip grid with another pitch or
-offset, or with fewer vias, must repeat the check with its own points.
+On the final database of run ``second_route``, ``make views`` wrote and passed
+every view above, and ``make views-faults`` saw each check fail on its broken
+copy. The slow, typical and fast models agree with ``write_timing_model``
+within 0.1 ps on every check and clock arc and within 4 ps on the output
+tables when the derates are set aside, which shows that the block session
+reads each arc as the tool does. The trunk report of that database records
+22 of 68 trunk nets with wire below Metal4, an open item of sign-off.
 
-Clocks and resets
------------------
-
-``clk_core`` (7.27 ns) and ``clk_reg`` (40 ns) are asynchronous to each other;
-both run at 50 ns in scan shift. Both pins are on the north edge. The port
-budgets of the interface description count from the mean clock arrival at
-the block's registers, so the chip balances its clock to the block's
-insertion delay, which the timing model carries.
-
-``rst_core_n`` and ``rst_reg_n`` are asserted asynchronously and released
-through two-stage synchronizers, each at least two periods of its own clock
-long. After ``rst_core_n`` is released the block clears its memories for 256
-cycles and accepts nothing; the specification gives the cycle of each step.
-In ``test_mode`` the synchronizers are bypassed.
-
-Test
-----
-
-``test_mode`` and ``scan_en`` are tied low in function. In scan shift both are
-high, the clock gates are open, and nine chains run: eight on ``clk_core``
-(964 or 965 flip-flops each) and one on ``clk_reg`` (50), from ``scan_in[i]``
-to ``scan_out[i]``. No chain crosses a clock domain, and the four
-synchronizer first stages are not on a chain. ``make scan-flush`` shifts a
-pattern through every chain of the final netlist.
-
-SRAM controls
--------------
-
-Each SRAM's ``A_DLY`` and ``B_DLY`` are tied to 1, as the SRAM's datasheet
-asks. The SRAMs' built-in self-test ports are tied off; the block offers no
-memory test of its own.
+Not yet run: the views of the release database; a chip session that places
+the block from its LEF and routes to its pins; the kit's LVS on the LVS
+netlist view (sign-off runs LVS on the block's own netlist and GDS); a
+simulation of the logic netlist view (the scan flush runs on the final
+netlist, which still holds the antenna diodes); and a model or port report
+of scan shift.

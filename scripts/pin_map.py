@@ -1,0 +1,176 @@
+# Pin map of the final layout
+import argparse
+import os
+import sys
+
+import odb
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--odb", default="build/flow/final/privet_ec.odb")
+parser.add_argument("--output", default="build/flow/views/privet_ec_pins.rst")
+parser.add_argument(
+    "--committed",
+    default="",
+    help="the copy that the integration notes include; the script fails where it differs from the output",
+)
+arguments = parser.parse_args()
+
+
+def fail(message):
+    print(f"FAIL pin_map: {message}")
+    sys.exit(1)
+
+
+# Load the layout
+if not os.path.isfile(arguments.odb):
+    fail(f"missing layout {arguments.odb}")
+print(f"pin_map: reading {arguments.odb}")
+database = odb.dbDatabase.create()
+odb.read_db(database, arguments.odb)
+block = database.getChip().getBlock()
+units = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+
+
+def microns(value):
+    return value / units
+
+
+# Find the edge that each signal pin touches
+sides = {"north": 0, "east": 1, "south": 2, "west": 3}
+signals = []
+supplies = {}
+problems = []
+for terminal in block.getBTerms():
+    name = terminal.getName()
+    boxes = [box for pin in terminal.getBPins() for box in pin.getBoxes()]
+    if not boxes:
+        problems.append(f"{name} has no shape")
+        continue
+    if terminal.getSigType() in ("POWER", "GROUND"):
+        supplies[name] = boxes
+        continue
+    if len(boxes) != 1:
+        problems.append(f"{name} has {len(boxes)} shapes, where the map expects one")
+        continue
+    box = boxes[0]
+    touching = [
+        side
+        for side, edge in (
+            ("north", box.yMax() == die.yMax()),
+            ("south", box.yMin() == die.yMin()),
+            ("east", box.xMax() == die.xMax()),
+            ("west", box.xMin() == die.xMin()),
+        )
+        if edge
+    ]
+    if len(touching) != 1:
+        problems.append(f"{name} touches {len(touching)} die edges")
+        continue
+    side = touching[0]
+    along = box.getDX() if side in ("north", "south") else box.getDY()
+    depth = box.getDY() if side in ("north", "south") else box.getDX()
+    direction = {"INPUT": "in", "OUTPUT": "out", "INOUT": "inout"}.get(terminal.getIoType(), terminal.getIoType())
+    signals.append(
+        (
+            sides[side],
+            (box.xMin() + box.xMax()) if side in ("north", "south") else (box.yMin() + box.yMax()),
+            [
+                name,
+                direction,
+                side,
+                box.getTechLayer().getName(),
+                f"{microns((box.xMin() + box.xMax()) / 2):.3f}",
+                f"{microns((box.yMin() + box.yMax()) / 2):.3f}",
+                f"{microns(along):.2f}",
+                f"{microns(depth):.2f}",
+            ],
+        )
+    )
+if problems:
+    for problem in problems[:20]:
+        print(f"pin_map: {problem}")
+    fail(f"{len(problems)} pins cannot be placed in the map")
+if not signals:
+    fail("no signal pins")
+signals.sort(key=lambda item: (item[0], item[1]))
+
+
+# Lay out a simple table
+def table(header, rows):
+    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(f"{cell:<{width}}" for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(f"{cell:<{width}}" for cell, width in zip(row, widths)).rstrip() for row in rows]
+    lines.append(rule)
+    return lines
+
+
+# Summarize each supply's straps by layer, width and pitch
+# A strap is a shape that spans the die from edge to edge; shorter shapes are the stubs at
+# its ends, which add no new position.
+supply_rows = []
+for name in sorted(supplies):
+    straps = {}
+    for box in supplies[name]:
+        upright = box.yMin() == die.yMin() and box.yMax() == die.yMax()
+        across = box.xMin() == die.xMin() and box.xMax() == die.xMax()
+        if not (upright or across):
+            continue
+        width = box.getDX() if upright else box.getDY()
+        centre = (box.xMin() + box.xMax()) // 2 if upright else (box.yMin() + box.yMax()) // 2
+        straps.setdefault((box.getTechLayer().getName(), "upright" if upright else "across", width), []).append(centre)
+    if not straps:
+        fail(f"supply {name} has no strap from edge to edge")
+    for (layer, course, width), centres in sorted(straps.items()):
+        centres.sort()
+        steps = sorted({second - first for first, second in zip(centres, centres[1:])})
+        pitch = f"{microns(steps[0]):.2f}" if len(steps) == 1 else "varies"
+        axis = "x" if course == "upright" else "y"
+        supply_rows.append(
+            [
+                name,
+                layer,
+                course,
+                str(len(centres)),
+                f"{microns(width):.2f}",
+                f"{axis} {microns(centres[0]):.2f}",
+                f"{axis} {microns(centres[-1]):.2f}",
+                pitch,
+            ]
+        )
+
+# Write the include
+lines = [
+    ".. Generated by scripts/pin_map.py from the final layout (make views); do not edit.",
+    "",
+    f"Die {microns(die.dx()):.2f} x {microns(die.dy()):.2f} um, origin at its lower left corner. "
+    "Positions are pin centres in um; width runs along the edge and length into the die.",
+    "",
+]
+lines += table(["Pin", "Dir", "Side", "Layer", "x", "y", "Width", "Length"], [row for _, _, row in signals])
+lines += [
+    "",
+    "Supply pins are straps from one die edge to the other.",
+    "",
+]
+lines += table(["Net", "Layer", "Course", "Straps", "Width", "First", "Last", "Pitch"], supply_rows)
+text = "\n".join(lines) + "\n"
+directory = os.path.dirname(arguments.output)
+if directory:
+    os.makedirs(directory, exist_ok=True)
+with open(arguments.output, "w") as handle:
+    handle.write(text)
+counts = {side: sum(1 for item in signals if item[2][2] == side) for side in sides}
+print(f"pin_map: {len(signals)} signal pins ({', '.join(f'{side} {count}' for side, count in counts.items())}), "
+      f"{len(supplies)} supplies, written to {arguments.output}")
+
+# Compare with the committed copy
+if arguments.committed:
+    if not os.path.isfile(arguments.committed):
+        fail(f"missing {arguments.committed}; copy {arguments.output} there")
+    with open(arguments.committed) as handle:
+        if handle.read() != text:
+            fail(f"{arguments.committed} differs from the pins of this layout in {arguments.output}")
+    print(f"pin_map: {arguments.committed} matches this layout")
+print(f"PASS pin_map: {len(signals)} signal pins and {len(supply_rows)} supply strap sets mapped")
