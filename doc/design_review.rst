@@ -3,7 +3,8 @@ Design review
 
 The design review of the plan found DR-1 to DR-9, each shown on a concrete
 case. A second reading of the plan and the requirements added three cases
-(SR-1 to SR-3). Each row gives the failing case, its severity, the fix, and
+(SR-1 to SR-3), and the review of the staged register read after RTL freeze
+added SR-4. Each row gives the failing case, its severity, the fix, and
 the test or run that covers it, with the state after run ``second_route``
 where a layout run decides it.
 
@@ -76,3 +77,8 @@ where a layout run decides it.
      - serious
      - A script of ``make signoff`` times setup on the extracted layout at slow with 1.12 on cells and 1.05 on nets, confirms the derates are in force, and fails on negative slack.
      - ``scripts/derate_check.tcl`` in ``make signoff``. ``second_route``: derates confirmed in force, macros included; setup -1.157 ns at slow in ``func``, so the check fails (open)
+   * - SR-4
+     - The register read selected across the die in its commit cycle, from the power estimator's bypass registers into the held read data, and missed setup by 1.16 ns at slow (``second_route``). The change registers the selection at C + 2 and C + 3, so a read returns the value after edge C + 1, and ``POWER[s]`` the stored power, which is new at d + 5. Worked through: each read is one register's value at one edge. A write commits at the edge that raises its acknowledge, and no later transfer is captured before the core sees that request fall, so no acknowledged write is missed. A core reset before C + 4 ends the transfer without a commit, and the stage registers need no reset because every commit takes them three edges after its own capture. Test mode does not change them, and the held read data and its crossing into ``clk_reg`` are as before. The interface description gives a wrong reason for the write order (a requester that drives the sample ports does see core edges), and its register table still gives ``POWER[s]`` as P[s], one edge newer than a read returns.
+     - serious (the setup miss), minor (the interface text)
+     - The RTL stands. The interface description gives the order from the acknowledge and ``POWER[s]`` as the stored power, and the specification names the stage registers beside the held read data as not reset. The path from the stored powers into the first stage still crosses the die in one cycle; its timing is in the run record of the release run.
+     - bench runs ``hazards`` (``STATUS`` changed at C - 1 to C + 3, ``POWER[s]`` at C - 5 to C - 1) and ``levels`` (``MAG``, ``GAIN``, ``MU`` with the read edge at T + 15 to T + 19), which fail unless their reads tell C + 1 from C, C + 2, C + 3 and C + 4; ``make read-timing-fault`` (``tests/faults/read_commit_value.patch`` returns the value at C + 4, and ``hazards`` fails)

@@ -175,7 +175,7 @@ listed reads 0 and ignores writes.
      - ``POWER[s]``
      - RO
      - 0x0000
-     - P[s] bits 23:8
+     - P[s] bits 23:8, as stored at d + 5 (see "Register handshake")
    * - 0xA0 + s
      - ``MAG[s]``
      - RO
@@ -262,9 +262,10 @@ A read returns the register's value as it stood after edge C + 1. The
 addressed value is selected in two registered steps at C + 2 and C + 3, and the
 commit at C + 4 loads it into the held read data. ``POWER[s]`` is read from the
 stored power, which takes a new value at d + 5, one edge after the pass unit
-sees it. Because a read waits at least four core edges after the capture, and
-the requester cannot see core edges, no read returns an older value than the
-one left by any earlier acknowledged write.
+sees it. A write is committed at the edge that raises its acknowledge, and the
+core captures the next transfer only after it has seen that request fall, so a
+read never returns a value older than the one left by an earlier acknowledged
+write. A change at C + 2 or later is seen by the next read.
 
 A transfer from a raised ``reg_req`` to ``reg_ack`` takes about 3 ``clk_reg``
 cycles and 7 ``clk_core`` cycles.

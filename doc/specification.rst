@@ -306,7 +306,7 @@ mode ``test_mode`` bypasses the synchronizers.
 A reset of ``clk_core`` alone clears every ``clk_core`` register: the
 pipelines and any sample in flight, the per-subband state, the register file
 and the core side of the register handshake. The read data held for the
-register port is not reset. A reset of ``clk_reg`` alone clears only the
+register port, and the two registers that select it, are not reset. A reset of ``clk_reg`` alone clears only the
 ``clk_reg`` side of the register port (see the interface description). No
 reset reaches the other domain's registers, directly or through an AND.
 

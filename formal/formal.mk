@@ -30,3 +30,34 @@ formal-fault:
 	echo "formal: broken schedule $${status:-ERROR}"; \
 	grep -h "failed assertion" $(FORMAL_OUT)/fault/run.log || true; \
 	test "$$status" = FAIL
+
+# Equivalence of mutant 99
+EVENT_SUBBAND_FAULT := tests/faults/event_subband_queue.patch
+
+.PHONY: formal-event-subband formal-event-subband-fault
+
+# Prove that the event subband with its load condition inverted (mutant 99) reaches no port
+formal-event-subband:
+	@mkdir -p $(FORMAL_OUT)
+	@for task in bmc prove; do \
+	  echo "formal: event subband $$task started"; \
+	  (cd tests/cases/event_subband && TMPDIR=/tmp sby -f -d $(abspath $(FORMAL_OUT))/event_subband_$$task event_subband.sby $$task \
+	    > $(abspath $(FORMAL_OUT))/event_subband_$$task.log 2>&1); \
+	  status=$$(cut -d' ' -f1 $(FORMAL_OUT)/event_subband_$$task/status 2>/dev/null); \
+	  echo "formal: event subband $$task $${status:-ERROR}"; \
+	  test "$$status" = PASS || exit 1; \
+	done
+
+# Run the bounded check with the event subband loaded from the queue, which must fail
+formal-event-subband-fault:
+	@rm -rf $(FORMAL_OUT)/event_subband_fault
+	@mkdir -p $(FORMAL_OUT)/event_subband_fault/rtl $(FORMAL_OUT)/event_subband_fault/formal $(FORMAL_OUT)/event_subband_fault/tests/cases
+	@cp rtl/pec_correlator.sv $(FORMAL_OUT)/event_subband_fault/rtl/
+	@cp formal/pec_clock_gate_stub.sv $(FORMAL_OUT)/event_subband_fault/formal/
+	@cp -r tests/cases/event_subband $(FORMAL_OUT)/event_subband_fault/tests/cases/
+	@patch -s -d $(FORMAL_OUT)/event_subband_fault -p1 < $(EVENT_SUBBAND_FAULT)
+	@cd $(FORMAL_OUT)/event_subband_fault/tests/cases/event_subband && TMPDIR=/tmp sby -f -d ../../../run event_subband.sby bmc > ../../../run.log 2>&1 || true
+	@status=$$(cut -d' ' -f1 $(FORMAL_OUT)/event_subband_fault/run/status 2>/dev/null); \
+	echo "formal: event subband loaded from the queue $${status:-ERROR}"; \
+	grep -h "failed assertion" $(FORMAL_OUT)/event_subband_fault/run.log || true; \
+	test "$$status" = FAIL

@@ -150,6 +150,9 @@ package pec_model_pkg;
     int gain[SUBBANDS];
     int mu[SUBBANDS];
     longint power[SUBBANDS];
+    longint power_stored[SUBBANDS];
+    bit power_store_pending;
+    int power_store_subband;
     int mag[SUBBANDS];
 
     // Memories
@@ -200,6 +203,10 @@ package pec_model_pkg;
     int capture_wdata;
     bit ack;
     int held_rdata;
+    int read_edge_value[5];
+    bit read_edge_known[5];
+    int held_edge_value[5];
+    bit held_edge_known[5];
     bit req_sync1;
     bit req_sync2;
 
@@ -271,6 +278,10 @@ package pec_model_pkg;
     int repeats;
     int mixed_windows;
 
+    // Reads that tell the read edge C + 1 from edges C to C + 4, for the bench
+    int reads_delivered;
+    int reads_telling[5];
+
     // Normalization of the steps, for the bench
     int normalized_steps[24];
     int positive_residuals[24];
@@ -296,6 +307,12 @@ package pec_model_pkg;
       level_events = 0;
       repeats = 0;
       mixed_windows = 0;
+      reads_delivered = 0;
+      for (int k = 0; k < 5; k++) begin
+        reads_telling[k] = 0;
+        held_edge_value[k] = 0;
+        held_edge_known[k] = 0;
+      end
       for (int n = 0; n < 24; n++) begin
         normalized_steps[n] = 0;
         positive_residuals[n] = 0;
@@ -341,6 +358,7 @@ package pec_model_pkg;
         gain[s] = 16;
         mu[s] = 16;
         power[s] = 0;
+        power_stored[s] = 0;
         mag[s] = 0;
         newest[s] = 15;
         due[s] = (s % 2 == 0);
@@ -355,6 +373,8 @@ package pec_model_pkg;
           integrator_q[s][k] = 0;
         end
       end
+      power_store_pending = 0;
+      power_store_subband = 0;
       queue_valid = 0;
       queue_subband = 0;
       queue_error_i = 0;
@@ -386,6 +406,10 @@ package pec_model_pkg;
       capture_addr = 0;
       capture_wdata = 0;
       ack = 0;
+      for (int k = 0; k < 5; k++) begin
+        read_edge_value[k] = 0;
+        read_edge_known[k] = 0;
+      end
       req_sync1 = 0;
       req_sync2 = 0;
       for (int slot = 0; slot < SLOTS; slot++) begin
@@ -433,14 +457,15 @@ package pec_model_pkg;
       return int'(target % SLOTS);
     endfunction
 
-    // Read a register as it stands
+    // Read a register as the port sees it now. POWER[s] is the stored power, which follows P[s] one
+    // edge later.
     function int read_register(int addr);
       int s;
       s = addr & 31;
       case (addr >> 5)
         2: return gain[s];
         3: return mu[s];
-        4: return int'(power[s] >>> 8) & 16'hffff;
+        4: return int'(power_stored[s] >>> 8) & 16'hffff;
         5: return mag[s];
         default: ;
       endcase
@@ -769,10 +794,29 @@ package pec_model_pkg;
       next_pending = 0;
       next_skip = 0;
 
-      // Load held read data from state before the edge
+      // Keep the read value of each edge from C to C + 4. A read returns the value after edge C + 1,
+      // which the state before edge C + 2 holds. The others only tell the bench which reads would
+      // have shown a read of another edge.
       waited = edge_count - capture_edge;
-      if (core_state == CORE_WAIT && req_before && waited == 4 && !capture_we)
-        held_rdata = read_register(capture_addr);
+      if (!capture_we && waited >= 1 && waited <= 5
+          && (core_state == CORE_WAIT || (core_state == CORE_ACK && waited == 5))) begin
+        read_edge_value[waited - 1] = read_register(capture_addr);
+        read_edge_known[waited - 1] = 1;
+      end
+      if (core_state == CORE_ACK && waited == 5 && !capture_we) begin
+        held_edge_value[4] = read_edge_value[4];
+        held_edge_known[4] = 1;
+      end
+
+      // Load held read data at the commit
+      if (core_state == CORE_WAIT && req_before && waited == 4 && !capture_we) begin
+        held_rdata = read_edge_value[1];
+        for (int k = 0; k < 4; k++) begin
+          held_edge_value[k] = read_edge_value[k];
+          held_edge_known[k] = read_edge_known[k];
+        end
+        held_edge_known[4] = 0;
+      end
 
       // Dither the sample accepted at the last edge
       if (ds_pending)
@@ -816,6 +860,8 @@ package pec_model_pkg;
             capture_wdata = port_wdata;
             capture_edge = edge_count;
             captured = 1;
+            for (int k = 0; k < 5; k++)
+              read_edge_known[k] = 0;
             if (first_capture_edge == 0)
               first_capture_edge = edge_count;
             core_state = CORE_WAIT;
@@ -846,11 +892,19 @@ package pec_model_pkg;
       if (slot_level_valid[slot_of(edge_count + 1)])
         slot_level_power[slot_of(edge_count + 1)] = power[slot_level_subband[slot_of(edge_count + 1)]];
 
-      // Update the power estimate
+      // Store the power updated at the edge before (d + 5)
+      if (power_store_pending) begin
+        power_stored[power_store_subband] = power[power_store_subband];
+        power_store_pending = 0;
+      end
+
+      // Update the power estimate (d + 4)
       if (slot_power_valid[slot]) begin
         s = slot_power_subband[slot];
         power[s] = power[s] + ((slot_power_energy[slot] - power[s]) >>> 4);
         slot_power_valid[slot] = 0;
+        power_store_pending = 1;
+        power_store_subband = s;
       end
 
       // Start a queued correlator update
@@ -969,6 +1023,14 @@ package pec_model_pkg;
       req_sync1 = req_to_core;
     endfunction
 
+    // Count the edges that a delivered read tells apart from its read edge C + 1
+    function void count_read_edges();
+      reads_delivered++;
+      for (int k = 0; k < 5; k++)
+        if (k != 1 && held_edge_known[k] && held_edge_known[1] && held_edge_value[k] != held_edge_value[1])
+          reads_telling[k]++;
+    endfunction
+
     // Step the register clock side at a rising edge of clk_reg
     function void reg_edge(bit reset_n, bit test_mode, bit req, bit we, int addr, int wdata);
       bit req_before;
@@ -1002,8 +1064,10 @@ package pec_model_pkg;
           if (ack_before) begin
             req_to_core = 0;
             reg_ack = 1;
-            if (!we_before)
+            if (!we_before) begin
               reg_rdata = held_rdata;
+              count_read_edges();
+            end
             port_state = PORT_DONE;
           end
           else if (!req_before) begin

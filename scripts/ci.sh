@@ -37,6 +37,13 @@ step four-state make four-state
 step four-state-fault make four-state-fault
 step normalization-fault make normalization-fault
 
+# Read timing of the register port on a read taken at the commit edge
+step read-timing-fault make read-timing-fault
+
+# Equivalence proof of the event subband's load condition, and its bounded check on a bad one
+step formal-event-subband make formal-event-subband
+step formal-event-subband-fault make formal-event-subband-fault
+
 # Flow through placement with its own checks and their faults
 step flow make ci-flow
 

@@ -16,8 +16,10 @@ FOUR_STATE_BENCH := tests/four_state/privet_ec_reset_tb.sv
 FOUR_STATE_FAULT := tests/faults/four_state_missing_reset.patch
 NORMALIZATION_FAULT := tests/faults/normalization_mantissa.patch
 NORMALIZATION_DIR := $(BENCH_DIR)/normalization_fault
+READ_TIMING_FAULT := tests/faults/read_commit_value.patch
+READ_TIMING_DIR := $(BENCH_DIR)/read_timing_fault
 
-.PHONY: bench bench-build four-state four-state-fault normalization-fault
+.PHONY: bench bench-build four-state four-state-fault normalization-fault read-timing-fault
 
 # Build the bench with the kit's SRAM models
 bench-build: $(BENCH_PROGRAM)
@@ -73,6 +75,25 @@ normalization-fault:
 	  echo "normalization fault: the check did not fail on the mantissa product"; exit 1; \
 	fi
 	@echo "normalization fault: the check failed on the deliberate bug, as it must"
+
+# Show that the reads around the read edge fail on read data taken at the commit edge
+read-timing-fault:
+	rm -rf $(READ_TIMING_DIR)
+	mkdir -p $(READ_TIMING_DIR)
+	cp -r rtl $(READ_TIMING_DIR)/
+	patch -s -p1 -d $(READ_TIMING_DIR) < $(READ_TIMING_FAULT)
+	@echo "read timing fault: building the bench with the patched RTL"
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  +define+FUNCTIONAL --x-initial unique --top-module privet_ec_tb --Mdir $(READ_TIMING_DIR)/obj -o privet_ec_tb \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  $(BENCH_MODELS) $(addprefix -v ,$(BENCH_CELLS)) $(addprefix $(READ_TIMING_DIR)/,$(BENCH_RTL)) $(BENCH_SOURCES) \
+	  > $(READ_TIMING_DIR)/build.log 2>&1 || { grep -m 5 "%Error" $(READ_TIMING_DIR)/build.log; exit 1; }
+	$(READ_TIMING_DIR)/obj/privet_ec_tb +test=hazards +seed=6 +period_ns=$(BENCH_PERIOD) > $(READ_TIMING_DIR)/run.log 2>&1 || true
+	@grep -m 4 "BENCH FAIL" $(READ_TIMING_DIR)/run.log || true
+	@if ! grep -q "BENCH FAIL \(STATUS\|POWER\) read" $(READ_TIMING_DIR)/run.log; then \
+	  echo "read timing fault: the reads around the read edge did not fail on the commit-edge value"; exit 1; \
+	fi
+	@echo "read timing fault: the check failed on the deliberate bug, as it must"
 
 # Reset the design in four-state simulation and look for unknown outputs
 four-state:

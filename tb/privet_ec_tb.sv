@@ -250,6 +250,9 @@ module privet_ec_tb;
   // End the run with a verdict
   function automatic void finish_run();
     $display("%s: %0d core checks, %0d register checks, %0d mismatches", test_name, core_checks, reg_checks, mismatches);
+    $display("%s: %0d reads delivered, telling their read edge C + 1 from C %0d, C + 2 %0d, C + 3 %0d, C + 4 %0d times",
+             test_name, model.reads_delivered, model.reads_telling[0], model.reads_telling[2], model.reads_telling[3],
+             model.reads_telling[4]);
     if (mismatches == 0 && (core_checks < 1000 || reg_checks < 20)) begin
       $display("BENCH FAIL too few comparisons");
       mismatches++;
@@ -1257,9 +1260,91 @@ module privet_ec_tb;
     core_cycles(40);
   endtask
 
+  // Plan an access on a clk_reg falling edge at least 32 core cycles ahead
+  // The capture follows the port register, the request flop and two synchronizer stages.
+  task automatic plan_access(output real raise_at, output longint capture);
+    @(negedge clk_reg);
+    raise_at = $realtime + 2.0 * REG_HALF_NS * $ceil(32.0 * core_period_ns / (2.0 * REG_HALF_NS));
+    capture = core_edge_after(raise_at + 3.0 * REG_HALF_NS) + 2;
+  endtask
+
+  // Raise a planned access at its time and wait for its acknowledge
+  task automatic raise_planned(bit write, int addr, int data, real raise_at, longint capture, output int value);
+    #(raise_at - $realtime);
+    reg_we = write;
+    reg_addr = 8'(addr);
+    reg_wdata = 16'(data);
+    reg_req = 1;
+    while (reg_req === 1'b1 || reg_ack === 1'b1)
+      @(negedge clk_reg);
+    value = agent_rdata;
+    if (model.capture_edge != capture)
+      fail($sformatf("capture predicted at edge %0d, model captured at %0d", capture, model.capture_edge));
+  endtask
+
+  // Count the edges around the read edge that the last read told apart from it
+  function automatic void count_telling(ref int telling[5]);
+    for (int k = 0; k < 5; k++)
+      if (k != 1 && model.held_edge_known[k] && model.held_edge_value[k] != model.held_edge_value[1])
+        telling[k]++;
+  endfunction
+
+  // Read STATUS and POWER with their change swept over the edges around the read edge C + 1
+  // A drop at edge x sets its status bit at x + 1. A downstream sample accepted at d stores its power
+  // at d + 5, one edge after the pass sees it. Each sweep holds a read whose value differs at C, at
+  // C + 2, at C + 3 and at C + 4 from the one after C + 1, so a read of any other edge fails.
+  task automatic read_edge_sweep(ref int telling[5]);
+    real raise_at;
+    longint capture;
+    longint first_edge;
+    longint change_edge;
+    int value;
+    int old_value;
+    int new_value;
+
+    // Drop a downstream sample at C - 1 to C + 3
+    for (int offset = -1; offset <= 3; offset++) begin
+      register_write(ADDR_STATUS, 16'h001f);
+      plan_access(raise_at, capture);
+      core_cycles(1);
+      first_edge = model.edge_count + 1;
+      change_edge = capture + offset;
+      script_at(0, int'(change_edge - 1 - first_edge), 1, 10, 10);
+      script_at(0, int'(change_edge - first_edge), 2, 20, 20);
+      traffic_mode = TRAFFIC_SCRIPT;
+      raise_planned(0, ADDR_STATUS, 0, raise_at, capture, value);
+      run_script();
+      count_telling(telling);
+      if (value != ((offset <= 0) ? 1 : 0))
+        fail($sformatf("STATUS read 0x%04h with a drop at C + %0d", value, offset));
+    end
+    register_write(ADDR_STATUS, 16'h001f);
+
+    // Accept a loud downstream sample at C - 5 to C - 1
+    for (int offset = -5; offset <= -1; offset++) begin
+      plan_access(raise_at, capture);
+      core_cycles(1);
+      first_edge = model.edge_count + 1;
+      change_edge = capture + offset;
+      old_value = model.read_register(ADDR_POWER + 11);
+      script_at(0, int'(change_edge - first_edge), 11, 2000, -2000);
+      traffic_mode = TRAFFIC_SCRIPT;
+      raise_planned(0, ADDR_POWER + 11, 0, raise_at, capture, value);
+      run_script();
+      new_value = model.read_register(ADDR_POWER + 11);
+      count_telling(telling);
+      if (old_value == new_value)
+        fail($sformatf("POWER of subband 11 did not change with a sample at C - %0d", -offset));
+      if (value != ((offset + 5 <= 1) ? new_value : old_value))
+        fail($sformatf("POWER read 0x%04h with a sample at C - %0d, 0x%04h before and 0x%04h after",
+                       value, -offset, old_value, new_value));
+    end
+  endtask
+
   // Overruns, repeats, register ownership, status and skips
   task automatic test_hazards();
     int value;
+    int telling[5];
     int gain_before;
     int subband;
     int previous;
@@ -1352,17 +1437,15 @@ module privet_ec_tb;
     end
     $display("hazards: status clear against a set at the same edge done, %0d clears met a set", model.status_meetings);
 
-    // Read status while a drop sets it just before or at the read edge
-    for (int margin = 2; margin <= 3; margin++) begin
-      fork
-        register_access(0, ADDR_STATUS, 0, value);
-        drop_after_capture(margin);
-      join
-      if (value != (margin == 2 ? 1 : 0))
-        fail($sformatf("status read with a drop at capture + %0d returned 0x%04h", margin, value));
-      register_write(ADDR_STATUS, 16'h001f);
-    end
-    $display("hazards: status read against a set near the read edge done");
+    // Read STATUS and POWER with their change at each edge around the read edge
+    for (int k = 0; k < 5; k++)
+      telling[k] = 0;
+    read_edge_sweep(telling);
+    $display("hazards: reads around the read edge done, telling C + 1 from C %0d, C + 2 %0d, C + 3 %0d, C + 4 %0d times",
+             telling[0], telling[2], telling[3], telling[4]);
+    for (int k = 0; k < 5; k++)
+      if (k != 1 && telling[k] == 0)
+        fail($sformatf("no read around the read edge told C + 1 from C + %0d", k));
 
     // Overflow the correlator queue: after a core reset every even subband is due, so even
     // subbands 8 cycles apart fill it, and a random order at full rate follows
@@ -1577,12 +1660,12 @@ module privet_ec_tb;
     print_saturations();
   endtask
 
-  // Read a register with its commit planned some edges after the level event of an update
+  // Read a register with the edge after its read edge C + 1 planned some edges after the level event
   task automatic read_meets_level(int addr, int margin, output int value, output int old_value, output int new_value);
     real raise_at;
     real request_at;
     longint capture;
-    longint commit;
+    longint after_read;
     longint first_edge;
     pulse_reset(RESET_CORE, 0.0);
     wait_ready();
@@ -1597,12 +1680,12 @@ module privet_ec_tb;
     // Predict the capture: port register, request flop, two synchronizer stages
     request_at = raise_at + 3.0 * REG_HALF_NS;
     capture = core_edge_after(request_at) + 2;
-    commit = capture + 4;
+    after_read = capture + 2;
 
     // Send subband 0, due after the reset, so that its update is taken at r + 16 and acts at r + 34
     core_cycles(1);
     first_edge = model.edge_count + 1;
-    script_at(1, int'(commit - margin - 34 - first_edge), 0, 1000, -1000);
+    script_at(1, int'(after_read - margin - 34 - first_edge), 0, 1000, -1000);
     traffic_mode = TRAFFIC_SCRIPT;
 
     // Raise the read exactly at the planned time
@@ -1625,6 +1708,9 @@ module privet_ec_tb;
     int value;
     int old_value;
     int new_value;
+    int telling[5];
+    int mixed_before;
+    int events_before;
     int addresses[3];
     int seen_one[32];
     int seen_zero[32];
@@ -1705,19 +1791,43 @@ module privet_ec_tb;
     if (model.mixed_windows < 32)
       fail("fewer than 32 back-to-back updates ended their windows at different updates");
 
-    // Read MAG, GAIN and MU with the commit just before, at and after the level edge T + 18
+    // Raise gain and step at every window end while back-to-back updates end their windows at
+    // different updates. An event that took the window end of the next update would then act where
+    // it must not, or miss an action, and the gain shows on the dithered output.
+    register_write(ADDR_MAG_HI, 0);
+    register_write(ADDR_GAIN_LIMITS, 16'hff00);
+    register_write(ADDR_MU_LIMITS, 16'h8000);
+    mixed_before = model.mixed_windows;
+    events_before = model.level_events;
+    start_traffic(TRAFFIC_RANDOM);
+    core_cycles(256 * 12);
+    traffic_mode = TRAFFIC_OFF;
+    core_cycles(60);
+    $display("levels: %0d level events raising gain and step, %0d back-to-back updates with mixed window ends",
+             model.level_events - events_before, model.mixed_windows - mixed_before);
+    if (model.mixed_windows - mixed_before < 8 || model.level_events - events_before < 8)
+      fail("too few acting level events next to updates with other window ends");
+
+    // Read MAG, GAIN and MU with the read edge C + 1 from T + 15 to T + 19, around the level edge T + 18
     addresses = '{ADDR_MAG, ADDR_GAIN, ADDR_MU};
+    for (int k = 0; k < 5; k++)
+      telling[k] = 0;
     for (int a = 0; a < 3; a++) begin
-      for (int margin = -1; margin <= 2; margin++) begin
+      for (int margin = -2; margin <= 2; margin++) begin
         read_meets_level(addresses[a], margin, value, old_value, new_value);
+        count_telling(telling);
         if (old_value == new_value)
           fail($sformatf("register 0x%02h did not change at the level event", addresses[a]));
-        if (value != ((margin <= 0) ? old_value : new_value))
-          fail($sformatf("register 0x%02h read 0x%04h with its commit at T + %0d, 0x%04h before and 0x%04h after",
-                         addresses[a], value, 18 + margin, old_value, new_value));
+        if (value != ((margin >= 1) ? new_value : old_value))
+          fail($sformatf("register 0x%02h read 0x%04h with its read edge at T + %0d, 0x%04h before and 0x%04h after",
+                         addresses[a], value, 17 + margin, old_value, new_value));
       end
     end
-    $display("levels: reads at the level edge done");
+    $display("levels: reads at the level edge done, telling C + 1 from C %0d, C + 2 %0d, C + 3 %0d, C + 4 %0d times",
+             telling[0], telling[2], telling[3], telling[4]);
+    for (int k = 0; k < 5; k++)
+      if (k != 1 && telling[k] == 0)
+        fail($sformatf("no read at the level edge told C + 1 from C + %0d", k));
     print_saturations();
   endtask
 
