@@ -143,6 +143,7 @@ $(FLOW)/images/placement.jpg: $(FLOW)/9_placed.odb flow/image.tcl
 include scripts/checks.mk
 include tb/bench.mk
 include formal/formal.mk
+include tests/lane_gate.mk
 
 # Full sign-off: the layout and its views, the project's own checks and the view checks with
 # their fault demonstrations, and every check of the sign-off tool, with its figures recorded. Every part

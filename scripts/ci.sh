@@ -40,6 +40,10 @@ step normalization-fault make normalization-fault
 # Read timing of the register port on a read taken at the commit edge
 step read-timing-fault make read-timing-fault
 
+# Lane clock gate capture in test mode, and the test failing on the scan enable alone
+step lane-gate-capture make lane-gate-capture
+step lane-gate-capture-fault make lane-gate-capture-fault
+
 # Equivalence proof of the event subband's load condition, and its bounded check on a bad one
 step formal-event-subband make formal-event-subband
 step formal-event-subband-fault make formal-event-subband-fault
