@@ -13,6 +13,9 @@ global_placement -density $place_density -routability_driven -timing_driven -pad
 set placement_log [utl::teeStringEnd]
 estimate_parasitics -placement
 
+# Connect the supplies of the buffers that timing-driven placement added
+global_connect
+
 # Release the capture flip-flops and soften the keep-outs
 # The legalizer treats a partial blockage as a hard one and would push the capture flops out
 # of the keep-out, so the blockages stay as soft ones once global placement has used them.
