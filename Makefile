@@ -146,13 +146,17 @@ include formal/formal.mk
 include tests/lane_gate.mk
 
 # Full sign-off: the layout and its views, the project's own checks and the view checks with
-# their fault demonstrations, and every check of the sign-off tool, with its figures recorded. Every part
-# runs even when an earlier one fails, and the target fails if any part did.
+# their fault demonstrations, and every check of the sign-off tool, with its figures recorded. The
+# sign-off run goes on beside the project's checks, every part runs even when another fails, and
+# the target fails if any part did.
 signoff: final picture
+	mkdir -p $(LOGS)
 	status=0; \
+	signoff run $(SIGNOFF) -j $(THREADS) --record > $(LOGS)/signoff.log 2>&1 & signoff_job=$$!; \
 	$(MAKE) views || status=1; \
 	$(MAKE) -k checks faults views-faults || status=1; \
-	signoff run $(SIGNOFF) -j $(THREADS) --record || status=1; \
+	wait $$signoff_job || status=1; \
+	cat $(LOGS)/signoff.log; \
 	exit $$status
 
 clean-flow:
