@@ -4,7 +4,7 @@ DESIGN := privet_ec
 CORNERS_ALL := slow typ fast
 BACKEND_SHOW := "^(stage|FLOW FAIL|Error|\[ERROR)|^clk_core|^clock|^gated|^latest|^padded|^timing|^wns|^tns|^worst|^eco|^extracted|^views|^final|overflow|Number of violations|GRT-0012"
 
-.PHONY: cts route eco eco-sizing final picture
+.PHONY: cts route eco final picture
 
 cts: $(FLOW)/cts/$(DESIGN).odb
 
@@ -12,7 +12,6 @@ route: $(FLOW)/route/$(DESIGN).odb
 
 eco: $(FLOW)/eco/$(DESIGN).odb
 
-eco-sizing: $(FLOW)/eco_sizing/$(DESIGN).odb
 
 final: $(FLOW)/final/$(DESIGN).gds
 
@@ -20,7 +19,8 @@ picture: $(FLOW)/images/layout.png
 
 # Content stamps of each stage's scripts, so that a checkout laid anew reruns only a stage
 # whose scripts changed
-$(foreach step,cts route extract eco final views,$(eval $(call stamp,$(step),flow/$(step).tcl $(FLOW_COMMON) $(SDC))))
+$(foreach step,cts route extract final views,$(eval $(call stamp,$(step),flow/$(step).tcl $(FLOW_COMMON) $(SDC))))
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_check.tcl scripts/clock_tree_check.tcl $(FLOW_COMMON) $(SDC)))
 
 # Clock tree: trunk, H-tree, leaf trees, timing repair
 $(FLOW)/cts/$(DESIGN).odb: $(STAMPS)/cts.sha $(FLOW)/9_placed.odb
@@ -41,13 +41,11 @@ $(FLOW)/eco/$(DESIGN).odb: $(STAMPS)/eco.sha $(FLOW)/route/$(DESIGN).odb $(FLOW)
 	mkdir -p $(LOGS) $(FLOW)/eco
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log | grep -E $(BACKEND_SHOW)
 
-# Second ECO round by sizing and pin swaps, on the first round's extracted parasitics
-$(FLOW)/eco_sizing/$(DESIGN).odb: $(STAMPS)/eco.sha $(FLOW)/eco/$(DESIGN).odb $(FLOW)/eco/$(DESIGN)_slow.spef
-	mkdir -p $(LOGS) $(FLOW)/eco_sizing
-	ECO_ROUND=sizing $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_sizing.log | grep -E $(BACKEND_SHOW)
+# The ECO stage extracts its own result
+$(foreach corner,$(CORNERS_ALL),$(FLOW)/eco/$(DESIGN)_$(corner).spef): $(FLOW)/eco/$(DESIGN).odb ;
 
 # Final database, netlist, DEF and GDS
-$(FLOW)/final/$(DESIGN).gds: $(STAMPS)/final.sha $(FLOW)/eco_sizing/$(DESIGN).odb
+$(FLOW)/final/$(DESIGN).gds: $(STAMPS)/final.sha $(FLOW)/eco/$(DESIGN).odb
 	mkdir -p $(LOGS) $(FLOW)/final
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log | grep -E $(BACKEND_SHOW)
 

@@ -5,8 +5,8 @@ set start [clock seconds]
 set out_dir $flow_dir/final
 file mkdir $out_dir
 
-# Read the repaired routed database of the last ECO round
-read_db $flow_dir/eco_sizing/$design.odb
+# Read the repaired routed database of the ECO stage
+read_db $flow_dir/eco/$design.odb
 
 # Write the database, the DEF and the netlist without fill
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
