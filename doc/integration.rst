@@ -9,9 +9,8 @@ are in the specification.
 
 The block is **not signed off**. Every open sign-off item stands in
 ``signoff/pending`` with its figure and the run that measured it. The views
-and figures below come from the final database of run ``second_route``
-(commit 5a51fd3), the last run that reached a final layout; where a figure
-must come from the release run, the text says so.
+and figures below come from the final database of run ``fourth_route``, the
+release run of commit c5518bf (see ``runs/fourth_route.rst``).
 
 Placing the block
 -----------------
@@ -83,94 +82,19 @@ force (0.95 early and 1.12 late on cells, 0.95 and 1.05 on nets) and is what
 the shipped slow model holds. The column before it is the model as
 ``write_timing_model`` writes it: that command sets every derate aside, so
 its arcs are nominal and would hide 0.1 to 0.4 ns of setup, hold and
-clock-to-output at the chip. Figures of run ``second_route``; the release run's table is written to
-``build/flow/views/privet_ec_port_timing.rst`` and replaces this one.
+clock-to-output at the chip. Run ``fourth_route``, written by ``make views``
+to ``build/flow/views/privet_ec_port_timing.rst`` and copied here:
 
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Clock
-     - Arc (ns)
-     - Stock model, no derate
-     - Block with derates
-   * - downstream in
-     - clk_core
-     - setup, hold
-     - -0.663 / 0.799
-     - -0.491 / 1.031
-   * - receive in
-     - clk_core
-     - setup, hold
-     - 0.442 / 1.142
-     - 0.745 / 1.360
-   * - register port in
-     - clk_reg
-     - setup, hold
-     - 0.890 / -0.131
-     - 1.014 / -0.074
-   * - rst_core_n
-     - clk_core
-     - setup, hold
-     - -0.799 / 0.837
-     - -0.619 / 1.079
-   * - rst_reg_n
-     - clk_reg
-     - setup, hold
-     - 0.579 / -0.541
-     - 0.688 / -0.458
-   * - scan_in[0:7]
-     - clk_core
-     - setup, hold
-     - -0.532 / 1.174
-     - -0.334 / 1.396
-   * - scan_in[8]
-     - clk_reg
-     - setup, hold
-     - 0.689 / -0.578
-     - 0.797 / -0.496
-   * - dithered out
-     - clk_core
-     - clock to output, max / min
-     - 3.032 (one arc)
-     - 3.383 / 2.686
-   * - cancelled out
-     - clk_core
-     - clock to output, max / min
-     - 3.441 (one arc)
-     - 3.841 / 2.694
-   * - register port out
-     - clk_reg
-     - clock to output, max / min
-     - 1.232 (one arc)
-     - 1.378 / 0.862
-   * - scan_out[0:7]
-     - clk_core
-     - clock to output, max / min
-     - 3.568 (one arc)
-     - 3.984 / 2.556
-   * - scan_out[8]
-     - clk_reg
-     - clock to output, max / min
-     - 1.207 (one arc)
-     - 1.350 / 1.071
-   * - clk_core insertion
-     - clk_core
-     - earliest / mean / latest
-     - 1.602 / 1.963 / 2.351
-     - 1.522 / 2.022 / 2.602
-   * - clk_reg insertion
-     - clk_reg
-     - earliest / mean / latest
-     - 0.380 / 0.388 / 0.406
-     - 0.361 / 0.400 / 0.452
+.. include:: port_timing.rst
 
 The scan rows are timed with the functional constraints. At the fast corner the
-same table (from ``privet_ec_fast_ports.txt``) gives a hold arc of 0.501 ns
-on the downstream inputs, 0.647 ns on the receive inputs and 0.005 ns on the
-register-port inputs, and a minimum clock-to-output of 1.189 ns on the
-dithered outputs and 1.205 ns on the cancelled outputs, with a mean
-``clk_core`` insertion of 0.951 ns (run ``second_route``).
+same table (from ``privet_ec_fast_ports.txt``) gives a hold arc of up to
+0.504 ns on the downstream inputs, 0.592 ns on the receive inputs and
+0.011 ns on the register-port inputs, and a minimum clock-to-output of
+0.956 ns on the dithered outputs and 0.946 ns on the cancelled outputs, with a
+mean ``clk_core`` arrival of 0.796 ns without derates (0.756 ns early and
+0.885 ns late with them), all with the derates in force unless stated (run
+``fourth_route``).
 
 When you time the chip with the models, note that:
 
@@ -292,15 +216,17 @@ small pin capacitance.
 What was run
 ------------
 
-On the final database of run ``second_route``, ``make views`` wrote and passed
+On the final database of run ``fourth_route``, ``make views`` wrote and passed
 every view above, and ``make views-faults`` saw each check fail on its broken
 copy. The slow, typical and fast models agree with ``write_timing_model``
 within 0.1 ps on every check and clock arc and within 4 ps on the output
-tables when the derates are set aside, which shows that the block session
-reads each arc as the tool does. The trunk report of that database records
-22 of 68 trunk nets with wire below Metal4, an open item of sign-off.
+tables when the derates are set aside (measured on the final database of run
+``second_route``, where the view scripts were written), which shows that the
+block session reads each arc as the tool does. The trunk report of the release
+database records 20 of 91 trunk nets with wire below Metal4 beyond the 1 um
+landing, an open item of sign-off.
 
-Not yet run: the views of the release database; a chip session that places
+Not yet run: a chip session that places
 the block from its LEF and routes to its pins; the kit's LVS on the LVS
 netlist view (sign-off runs LVS on the block's own netlist and GDS); a
 simulation of the logic netlist view (the scan flush runs on the final

@@ -455,6 +455,12 @@ nets and 1.5 times on nets over 50 fF, and the worst single path lost 1.7 ns
 between the estimate and extraction. Setup is repaired after the tree with a
 margin of 0.25 ns for the long nets that the scale still underestimates.
 
+The ECO stage on the routed database repairs slew and capacitance with a 30%
+margin and hold with 0.10 ns at slow and fast. A hold repair made on nets that
+had no wires yet lost 0.079 ns once they were routed and extracted (a trial on
+the third routed database), so the margin covers that loss. Sign-off of run
+``fourth_route`` read hold at fast 0.100 ns against the ECO's own 0.100 ns.
+
 Floorplan
 ---------
 

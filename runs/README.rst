@@ -101,6 +101,54 @@ cells only; the six macros add 526,766 um2.
      - 0
      - 0 (router)
      - 1,110,696 after the tree
+   * - ``synthesis_carry``
+     - 80e2a3a
+     - synthesis, no wires
+     - 0.961
+     -
+     -
+     -
+     -
+     - 845,860
+   * - ``fourth_route`` (placement)
+     - 80e2a3a
+     - detailed placement
+     - 0.173
+     - 0.0
+     - -0.36
+     - 0
+     -
+     - 1,038,307
+   * - ``fourth_route`` (clock tree)
+     - 80e2a3a
+     - clock tree and repair
+     - 0.257
+     - 0.0
+     - 0.100 (fast)
+     -
+     -
+     - 1,094,025
+   * - ``fourth_route`` (routed)
+     - 80e2a3a
+     - detailed route, extracted
+     - 0.487
+     - 0.0
+     - 0.006 (fast)
+     - 0
+     - 0 (router)
+     - 1,094,025 before fill
+   * - ``fourth_route``
+     - 80e2a3a
+     - final layout, full sign-off (release 1.0)
+     - 0.491
+     - 0.0
+     - 0.100 (fast)
+     - 0
+     - 66,863 (sign-off DRC)
+     - 1,098,343 (62,456 cells, fill left out)
 
-The record of each run is the ``.rst`` file of its name. ``signoff.csv`` holds
+The record of each run is the ``.rst`` file of its name. ``estimate_correlation``
+compares the placement estimate with extraction on the third routed database.
+The RTL column names the commit of the RTL; run ``fourth_route`` ran its flow
+at commit c5518bf. ``signoff.csv`` holds
 the figures of each full sign-off run, written by ``signoff run --record``.
