@@ -1711,6 +1711,7 @@ module privet_ec_tb;
     int telling[5];
     int mixed_before;
     int events_before;
+    int spans;
     int addresses[3];
     int seen_one[32];
     int seen_zero[32];
@@ -1800,11 +1801,19 @@ module privet_ec_tb;
     mixed_before = model.mixed_windows;
     events_before = model.level_events;
     start_traffic(TRAFFIC_RANDOM);
-    core_cycles(256 * 12);
+
+    // Run the traffic in spans until both counts are reached, at most four spans. Netlists take the
+    // register handshake at other core edges than the RTL, so one span's interleaving and counts differ
+    // between them.
+    spans = 0;
+    do begin
+      core_cycles(256 * 12);
+      spans++;
+    end while (spans < 4 && (model.mixed_windows - mixed_before < 8 || model.level_events - events_before < 8));
     traffic_mode = TRAFFIC_OFF;
     core_cycles(60);
-    $display("levels: %0d level events raising gain and step, %0d back-to-back updates with mixed window ends",
-             model.level_events - events_before, model.mixed_windows - mixed_before);
+    $display("levels: %0d level events raising gain and step, %0d back-to-back updates with mixed window ends, %0d of 4 spans",
+             model.level_events - events_before, model.mixed_windows - mixed_before, spans);
     if (model.mixed_windows - mixed_before < 8 || model.level_events - events_before < 8)
       fail("too few acting level events next to updates with other window ends");
 
