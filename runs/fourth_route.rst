@@ -141,7 +141,9 @@ Its verdict::
      - 20 of 20
      - 19 of 20: run ``levels`` fails its own stimulus check (6 updates with
        mixed window ends against the 8 it asks for), with no mismatch against
-       the model
+       the model; with the bench of commit b1cb106, which runs that phase in
+       spans until the check is met, ``signoff run --only gatesim`` on the
+       same netlist passes 20 of 20 (82 events, 16 mixed windows, 2 of 4 spans)
    * - ir
      - pass
      - 0.105% on ``VDD``, 0.09% on ``VSS``
