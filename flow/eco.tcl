@@ -35,7 +35,6 @@ set diode_cell sg13g2_antennanp
 set antenna_rounds 3
 set open_rounds 4
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
-set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # Count the slew and capacitance violations at one corner
 proc violations {check corner} {
@@ -190,25 +189,27 @@ proc cell_state {inst} {
 }
 
 # Give each corner its SPEF from one extraction, and read them back
-# The kit's rules are nominal, so the slow corner takes 12% more capacitance and the fast
-# corner 12% less, as the extraction stage does.
-define_process_corner -ext_model_index 0 X
+# The extraction runs in a session of its own on a copy of the database, as the extraction
+# stage does, since extract_parasitics takes the router's minimum-area patches off the wires
+# of the session that runs it (120,046 patches of the fourth routed run fell to 199, and
+# sign-off's DRC then found 66,859 minimum-area markers).
 proc extract_corners {} {
-    extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
-    set nominal $::out_dir/${::design}_nominal.spef
-    write_spef $nominal
-    set spef_file [open $nominal]
-    set text [read $spef_file]
-    close $spef_file
-    dict for {corner scale} $::capacitance_scale {
-        if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
-            fail "$nominal has no capacitance unit of 1 PF"
-        }
-        set spef_file [open $::out_dir/${::design}_$corner.spef w]
-        puts -nonewline $spef_file $scaled
-        close $spef_file
+    set folder $::out_dir/extract
+    file mkdir $folder
+    write_db $folder/$::design.odb
+    set flow_dir_before $::env(FLOW_DIR)
+    set ::env(FLOW_DIR) $::out_dir
+    set ::env(STAGE) extract
+    set failed [catch {exec openroad -no_init -threads $::threads -exit flow/extract.tcl >& $folder/extract.log}]
+    set ::env(FLOW_DIR) $flow_dir_before
+    unset ::env(STAGE)
+    if {$failed || ![string match "*extracted extract/*" [exec cat $folder/extract.log]]} {
+        fail "extraction of the ECO's database failed, see $folder/extract.log"
     }
-    file delete $nominal
+    foreach corner {slow typ fast} {
+        file copy -force $folder/${::design}_$corner.spef $::out_dir/${::design}_$corner.spef
+    }
+    file delete $folder/$::design.odb
     foreach corner $::corners {
         read_spef -corner $corner $::out_dir/${::design}_$corner.spef
     }
