@@ -146,6 +146,15 @@ cells only; the six macros add 526,766 um2.
      - 0
      - 66,863 (sign-off DRC)
      - 1,098,343 (62,456 cells, fill left out)
+   * - ``fourth_route`` (ECO of 54213ef)
+     - 80e2a3a
+     - ECO and final stage by hand, sign-off routing only
+     - 0.491
+     - 0.0
+     - 0.100 (fast)
+     - 0
+     - routing 0; DRC not run
+     - 1,098,343 (62,456 cells, fill left out)
 
 The record of each run is the ``.rst`` file of its name. ``estimate_correlation``
 compares the placement estimate with extraction on the third routed database.

@@ -181,15 +181,31 @@ checker over them::
 
 The same check on the routed database before the ECO passes (6 of 6, ``signoff
 run --only routing`` on ``route/privet_ec.odb``). The routed stage's DEF holds
-120,046 minimum-area patches (``RECT`` shapes) and the ECO's DEF 199: the
-ECO's detailed route, reading a routed database in a new session, writes every
-net back without the patches that the router had added, while its own
-checker, which looks only at the regions it reroutes, reports no marker. A
-trial that put the lost patches back from the routed DEF, where the net still
-had a shape at the patch's point, left 1,934, 1,470 and 577 minimum-area
-markers on Metal2 to Metal4 and made three shorts, so it was not taken into
-the flow. The next step is to keep the router's patches through the ECO, or to
-run the ECO's repairs in the routing stage's own session.
+120,046 minimum-area patches (``RECT`` shapes) and the ECO's DEF 199. Two
+sessions on the routed database, each writing a DEF, found the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session on the routed database
+     - Patches in its DEF
+   * - as read
+     - 120,046
+   * - incremental global route and a detailed route with nothing to change
+     - 119,937
+   * - ``extract_parasitics``
+     - 199
+
+The ECO extracted its result in its own session to find open nets and to time
+its next pass, and then wrote that session's database, so every patch that
+the router had added was gone. A first trial that put the lost patches back
+from the routed DEF, where the net still had a shape at the patch's point, left
+1,934, 1,470 and 577 minimum-area markers on Metal2 to Metal4 (the patches of
+the nets that the ECO rerouted, lost the same way) and made three shorts, so
+it was not taken into the flow. Commit 54213ef extracts in a session of its own
+on a copy of the database instead; on the routed database the patches then
+stay (120,046) and the slack is the same. The full ECO with that change is
+recorded under "ECO with the extraction fix" below.
 
 Trunk
 -----
@@ -216,3 +232,40 @@ The staged read paths at slow, extracted, on the routed database: 1.822 ns of
 slack into ``regs.power_pick``, 2.498 ns into ``regs.gain_pick``, 2.543 ns
 into ``regs.magnitude_pick``, 5.213 ns into ``regs.read_stage`` and 3.864 ns
 into ``regs.read_hold``. ``power_estimator.latest_power`` has 3.485 ns.
+
+ECO with the extraction fix
+---------------------------
+
+After the release run, the ECO stage of commit 54213ef and the final stage
+were run by hand on a copy of this run's routed database (``FLOW_DIR`` set to a
+scratch folder, 8 threads, 25 minutes for the ECO):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release run (c5518bf)
+     - ECO of 54213ef
+   * - setup WNS at slow, ``func`` / ``shift`` (ns)
+     - 0.491 / 5.685
+     - 0.491 / 5.685
+   * - hold WNS at slow / typical / fast (ns)
+     - 0.267 / 0.183 / 0.100
+     - 0.267 / 0.183 / 0.100
+   * - slew misses at slow
+     - 4
+     - 4
+   * - clock check: slew, skew, insertion at slow (ns)
+     - 0.146, 0.307, 2.159
+     - 0.146, 0.307, 2.159
+   * - minimum-area patches in the ECO's DEF
+     - 199
+     - 119,858
+   * - sign-off routing check
+     - 5 of 9 (9,699 markers)
+     - 6 of 6
+
+The detailed router still left clock nets open after its first pass in each
+round, which the stage found and routed again, so that behaviour does not come
+from the extraction. Sign-off's DRC and the rest of the full sign-off have not
+run on this layout.
