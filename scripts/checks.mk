@@ -12,7 +12,7 @@ CHECK_SPEF_FAST ?= $(CHECK_FINAL)/privet_ec_fast.spef
 CHECK_SDC_FUNC ?= constraints/privet_ec_func.sdc
 CHECK_SDC_SHIFT ?= constraints/privet_ec_shift.sdc
 CHECK_CLOCK_PORT ?= clk_core
-CHECK_TRUNK_PREFIX ?= clk_trunk_
+CHECK_CLOCK_PORTS ?= clk_core,clk_reg
 CHECK_SCAN_ARGS ?=
 CHECK_DIR ?= build/checks
 CHECK_POWER_TOML ?= signoff/privet_ec.power.toml
@@ -27,7 +27,7 @@ OPENROAD_PYTHON = $(OPENROAD_EXE) -python -exit -no_splash
 EXPECT_FAILURE = sh scripts/expect_failure.sh
 
 .PHONY: checks check-clocks check-trunk check-utilization check-derate check-topmetal2 ir-sources scan-flush
-.PHONY: faults fault-clocks fault-trunk fault-utilization fault-derate fault-topmetal2 fault-ir-sources fault-scan-flush
+.PHONY: faults fault-clocks fault-trunk fault-trunk-spacing fault-utilization fault-derate fault-topmetal2 fault-ir-sources fault-scan-flush
 
 checks: check-clocks check-trunk check-utilization check-derate check-topmetal2 ir-sources scan-flush four-state
 
@@ -36,8 +36,8 @@ check-clocks:
 	  $(OPENROAD_TCL) scripts/clock_tree_check.tcl
 
 check-trunk:
-	$(OPENROAD_PYTHON) scripts/trunk_report.py --odb $(CHECK_ODB) --clock-port $(CHECK_CLOCK_PORT) \
-	  --prefix $(CHECK_TRUNK_PREFIX) --report $(CHECK_DIR)/trunk_report.txt
+	$(OPENROAD_PYTHON) scripts/trunk_report.py --odb $(CHECK_ODB) --clock-ports $(CHECK_CLOCK_PORTS) \
+	  --report $(CHECK_DIR)/trunk_report.txt
 
 check-utilization:
 	$(OPENROAD_PYTHON) scripts/utilization.py --odb $(CHECK_FLOORPLAN_ODB)
@@ -56,7 +56,7 @@ ir-sources:
 scan-flush:
 	python3 scripts/scan_flush.py --netlist $(CHECK_NETLIST) --top $(CHECK_TOP) --work $(CHECK_DIR)/scan_flush $(CHECK_SCAN_ARGS)
 
-faults: fault-clocks fault-trunk fault-utilization fault-derate fault-topmetal2 fault-ir-sources fault-scan-flush \
+faults: fault-clocks fault-trunk fault-trunk-spacing fault-utilization fault-derate fault-topmetal2 fault-ir-sources fault-scan-flush \
         four-state-fault
 
 fault-clocks:
@@ -67,9 +67,15 @@ fault-clocks:
 
 fault-trunk:
 	ODB=$(CHECK_ODB) FAULT_ODB=$(FAULT_DIR)/trunk/lower_layer.odb CLOCK_PORT=$(CHECK_CLOCK_PORT) $(OPENROAD_TCL) tests/faults/trunk_lower_layer.tcl
-	$(EXPECT_FAILURE) fault-trunk "routed wire of [0-9.]+ um off" $(FAULT_DIR)/trunk/check.log \
-	  $(OPENROAD_PYTHON) scripts/trunk_report.py --odb $(FAULT_DIR)/trunk/lower_layer.odb --clock-port $(CHECK_CLOCK_PORT) \
-	  --prefix $(CHECK_TRUNK_PREFIX) --report $(FAULT_DIR)/trunk/trunk_report.txt
+	$(EXPECT_FAILURE) fault-trunk "$(CHECK_CLOCK_PORT): rule none, not clock_trunk; routed wire of 20.00 um off" $(FAULT_DIR)/trunk/check.log \
+	  $(OPENROAD_PYTHON) scripts/trunk_report.py --odb $(FAULT_DIR)/trunk/lower_layer.odb --clock-ports $(CHECK_CLOCK_PORTS) \
+	  --report $(FAULT_DIR)/trunk/trunk_report.txt
+
+fault-trunk-spacing:
+	ODB=$(CHECK_ODB) FAULT_ODB=$(FAULT_DIR)/trunk_spacing/neighbour.odb CLOCK_PORT=$(CHECK_CLOCK_PORT) $(OPENROAD_TCL) tests/faults/trunk_neighbour.tcl
+	$(EXPECT_FAILURE) fault-trunk-spacing "$(CHECK_CLOCK_PORT): .*space 0.30 um on Metal4 to net trunk_neighbour" $(FAULT_DIR)/trunk_spacing/check.log \
+	  $(OPENROAD_PYTHON) scripts/trunk_report.py --odb $(FAULT_DIR)/trunk_spacing/neighbour.odb --clock-ports $(CHECK_CLOCK_PORTS) \
+	  --report $(FAULT_DIR)/trunk_spacing/trunk_report.txt
 
 fault-utilization:
 	ODB=$(CHECK_FLOORPLAN_ODB) FAULT_ODB=$(FAULT_DIR)/utilization/wide_die.odb $(OPENROAD_TCL) tests/faults/utilization_wide_die.tcl
