@@ -146,7 +146,8 @@ include formal/formal.mk
 include tests/lane_gate.mk
 
 # Full sign-off: the layout and its views, the project's own checks and the view checks with
-# their fault demonstrations, and every check of the sign-off tool, with its figures recorded. The
+# their fault demonstrations, and every check of the sign-off tool, with its figures recorded and
+# the worst slack of each port group read from its timing reports. The
 # sign-off run goes on beside the project's checks, every part runs even when another fails, and
 # the target fails if any part did.
 signoff: final picture
@@ -156,6 +157,7 @@ signoff: final picture
 	$(MAKE) views || status=1; \
 	$(MAKE) -k checks faults views-faults || status=1; \
 	wait $$signoff_job || status=1; \
+	$(MAKE) port-budgets || status=1; \
 	cat $(LOGS)/signoff.log; \
 	exit $$status
 

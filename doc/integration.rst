@@ -90,11 +90,9 @@ to ``build/flow/views/privet_ec_port_timing.rst`` and copied here:
 The scan rows are timed with the functional constraints. At the fast corner the
 same table (from ``privet_ec_fast_ports.txt``) gives a hold arc of up to
 0.504 ns on the downstream inputs, 0.592 ns on the receive inputs and
-0.011 ns on the register-port inputs, and a minimum clock-to-output of
-0.956 ns on the dithered outputs and 0.946 ns on the cancelled outputs, with a
-mean ``clk_core`` arrival of 0.796 ns without derates (0.756 ns early and
-0.885 ns late with them), all with the derates in force unless stated (run
-``fourth_route``).
+0.011 ns on the register-port inputs, with a mean ``clk_core`` arrival of
+0.796 ns without derates (0.756 ns early and 0.885 ns late with them), all
+with the derates in force unless stated (run ``fourth_route``).
 
 When you time the chip with the models, note that:
 
@@ -102,15 +100,116 @@ When you time the chip with the models, note that:
   own cell derate (``set_timing_derate -cell_delay -early 1.0`` and
   ``-late 1.0`` on the instance), or they count twice.
 * A Liberty arc holds one clock-to-output, the latest. Check hold at the
-  block's outputs against the minimum in the table above, or time the chip
-  flat with the logic netlist and the SPEF of each corner.
+  block's outputs as "Output hold" below describes.
 * Each model was written with its corner alone loaded, so the fast model
   carries the fast clock-to-output.
 * The clock arcs are the earliest and latest arrival at any register. The
   mean, which the budgets count from, is in the table and in the block
   session's report ``privet_ec_CORNER_ports.txt``.
-* The model is of ``func`` mode. For scan shift (50 ns) the shift constraints
-  and the netlist apply.
+* The models ``privet_ec_CORNER.lib`` are of ``func`` mode. Scan shift has
+  models of its own, described in "Scan shift models" below.
+
+Output hold
+-----------
+
+Every timing model carries the latest clock-to-output only, because
+``write_timing_model`` writes one table per output edge. The hold check at
+the chip's registers that capture the block's outputs must use the minimum
+clock-to-output instead. The block session of ``make views`` writes it into
+each port report ``privet_ec_CORNER_ports.txt`` (and
+``privet_ec_shift_CORNER_ports.txt``) as the rows ``clock_to_output_min``,
+counted from the clock edge at the block's pin, at the 20 fF load of the
+constraints, with the derates in force in the last column. The smallest
+figures are in the fast corner's report, ``privet_ec_fast_ports.txt``, so
+check output hold at the fast corner with them. In run ``fourth_route`` they
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Clock
+     - Minimum clock-to-output at fast (ns)
+     - Latest, as in ``privet_ec_fast.lib`` (ns)
+   * - dithered out (``ds_out_*``)
+     - ``clk_core``
+     - 0.956
+     - 1.268
+   * - cancelled out (``ec_out_*``)
+     - ``clk_core``
+     - 0.946
+     - 1.350
+   * - register port out (``reg_ack``, ``reg_rdata``)
+     - ``clk_reg``
+     - 0.389 (``reg_rdata[3]`` falling)
+     - 0.659
+   * - ``scan_out[0:7]``
+     - ``clk_core``
+     - 1.006
+     - 1.343
+   * - ``scan_out[8]``
+     - ``clk_reg``
+     - 0.462
+     - 0.584
+
+Each release run writes these figures anew, so take them from that run's
+``privet_ec_fast_ports.txt``. The shift reports give the same minimum within
+1 ps, since shift changes only the reset arcs. If you time the chip flat with
+the logic netlist and the SPEF of each corner instead, the timer finds the
+minimum itself.
+
+A model with a minimum arc was not written. ``write_timing_model`` takes only
+``-scene``, ``-library_name`` and ``-cell_name``, and the model it writes
+holds ``setup_rising``, ``hold_rising`` and ``rising_edge`` arcs with one
+value each, plus ``min_clock_tree_path`` and ``max_clock_tree_path`` on the
+clock pins. The timer can read a second library for early paths
+(``read_liberty -min``), which would carry the minimum, but the views stage
+writes no such library yet.
+
+Scan shift models
+-----------------
+
+Scan shift (50 ns on both clocks, ``test_mode`` and ``scan_en`` high) has a
+timing model at each corner: ``privet_ec_shift_slow.lib``,
+``privet_ec_shift_typ.lib`` and ``privet_ec_shift_fast.lib`` (library
+``privet_ec_shift_CORNER``, cell ``privet_ec``), each with its port report
+``privet_ec_shift_CORNER_ports.txt``. They are written like the functional
+models, from the shift constraints, in one session a corner with that corner
+alone loaded, with the derates in force and without the clock ports' driving
+cell, and ``make views`` checks every arc against the block's own timing in
+shift. Load them in your shift analysis in place of the functional models,
+with your own shift clocks. The arcs count from the clock edge at the block's
+pin, so the model holds no period.
+
+In shift the reset synchronizers are bypassed, so the reset ports meet their
+registers without the synchronizer stages. That is the only difference from
+the functional models. At slow the setup arc of ``rst_core_n`` is 3.104 ns
+(-0.473 ns in ``func``) and that of ``rst_reg_n`` 2.640 ns (0.683 ns in
+``func``), and ``rst_core_n`` gains a falling-edge setup and hold arc. Every
+other arc equals the functional model's within 1 ps at every corner. These
+figures come from the ECO and final stages of commit 54213ef rerun on the
+routed database of run ``fourth_route``. Run ``fourth_route`` itself wrote no
+shift models.
+
+Port budgets
+------------
+
+The block meets each port budget of the specification when sign-off finds
+no negative slack on the ports of that interface, with the outside taking the
+full budget. The table of targets in the README gives the worst setup and
+hold slack of each interface. ``make port-budgets`` writes that table
+(``scripts/port_budget_table.py``) from the last sign-off run in
+``build/signoff/privet_ec``, taking the worst slack over the ``func``
+corners of each interface's ports. Sign-off's summary, ``report.json``, gives only the worst
+output setup and hold over all outputs at each corner, so the script reads
+sign-off's timing report of each corner (``timing/func/CORNER/sta.tsv``),
+which holds the worst path to every endpoint with its start, and the port
+delays that sign-off applied. That report keeps only the worst path to each
+endpoint, so a port's path into a register where another path is worse is
+not in it, and the figure is the worst of the port paths that it holds. The
+script fails when a file or a figure is missing or unreadable, when a port
+of an interface has no slack at some corner, or when an applied delay
+differs from the budget.
 
 Resets and the memory clear
 ---------------------------
@@ -184,9 +283,15 @@ into ``build/flow/views``, checks each one and fails on a broken view.
      - written in one session a corner without the clock ports' driving
        cell; every arc replaced by the block's figure with the derates in
        force, and checked against the block session's report
+   * - shift timing model
+     - ``privet_ec_shift_slow.lib``, ``_shift_typ.lib``, ``_shift_fast.lib``
+     - each corner, ``shift``
+     - written and checked as the functional models, from the shift
+       constraints
    * - port report
-     - ``privet_ec_slow_ports.txt``, ``_typ``, ``_fast``
-     - each corner, ``func``
+     - ``privet_ec_slow_ports.txt``, ``_typ``, ``_fast``, and
+       ``privet_ec_shift_slow_ports.txt``, ``_shift_typ``, ``_shift_fast``
+     - each corner, ``func`` and ``shift``
      - every arc nominal and derated, minimum clock-to-output, mean insertion
    * - parasitics
      - ``privet_ec_slow.spef``, ``_typ.spef``, ``_fast.spef``
@@ -217,8 +322,8 @@ What was run
 ------------
 
 On the final database of run ``fourth_route``, ``make views`` wrote and passed
-every view above, and ``make views-faults`` saw each check fail on its broken
-copy. The slow, typical and fast models agree with ``write_timing_model``
+every view above but the shift models, which came later, and ``make
+views-faults`` saw each check fail on its broken copy. The slow, typical and fast models agree with ``write_timing_model``
 within 0.1 ps on every check and clock arc and within 4 ps on the output
 tables when the derates are set aside (measured on the final database of run
 ``second_route``, where the view scripts were written), which shows that the
@@ -226,9 +331,19 @@ block session reads each arc as the tool does. The trunk report of the release
 database records 20 of 91 trunk nets with wire below Metal4 beyond the 1 um
 landing, an open item of sign-off.
 
+The shift models were first written on the final database of the ECO and
+final stages of commit 54213ef, rerun on the routed database of run
+``fourth_route``, with the ECO stage's parasitics. There ``make views`` wrote
+and passed all six models (1,654 values of 574 arcs in each shift model equal
+the block's derated timing), and ``make views-faults`` saw the shift model's
+check fail on a changed arc and on a model of the wrong mode, and the
+port-budget script fail on a missing sign-off report and on an unreadable
+slack. ``make port-budgets`` on the sign-off run of run ``fourth_route`` gave
+the port-budget rows of the README.
+
 Not yet run: a chip session that places
 the block from its LEF and routes to its pins; the kit's LVS on the LVS
 netlist view (sign-off runs LVS on the block's own netlist and GDS); a
 simulation of the logic netlist view (the scan flush runs on the final
-netlist, which still holds the antenna diodes); and a model or port report
-of scan shift.
+netlist, which still holds the antenna diodes); and a chip analysis that
+reads the shift models.

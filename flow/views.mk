@@ -5,14 +5,17 @@ FINAL := $(FLOW)/final
 VIEW_CHECK = openroad -python -exit -no_splash scripts/views_check.py
 VIEW_FAULTS := $(FLOW)/views_faults
 PYTHON_EXE ?= python3
+SHIFT_LIBS := $(foreach corner,$(CORNERS_ALL),$(VIEWS)/$(DESIGN)_shift_$(corner).lib)
 
-.PHONY: views views-faults
+.PHONY: views views-faults port-budgets
 
-$(eval $(call stamp,views_checks,scripts/views_check.py scripts/pin_map.py scripts/gds_topmetal2.py scripts/trunk_report.py doc/pin_map.rst))
+$(eval $(call stamp,views_checks,scripts/views_check.py scripts/pin_map.py scripts/gds_topmetal2.py scripts/trunk_report.py \
+  scripts/port_budget_table.py doc/pin_map.rst))
 
 views: $(VIEWS)/$(DESIGN).gds \
        $(VIEWS)/$(DESIGN).lef \
        $(foreach corner,$(CORNERS_ALL),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
+       $(SHIFT_LIBS) \
        $(foreach mode,func shift,$(VIEWS)/$(DESIGN)_$(mode).sdc) \
        $(VIEWS)/$(DESIGN)_trunk.txt \
        $(VIEWS)/$(DESIGN)_pins.rst \
@@ -44,8 +47,17 @@ $(VIEWS)/$(DESIGN)_%.lib: $(STAMPS)/views.sha $(FINAL)/$(DESIGN).odb $(FINAL)/$(
                           $(VIEWS)/$(DESIGN)_func.sdc $(STAMPS)/views_checks.sha
 	mkdir -p $(LOGS) $(VIEWS)
 	CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log | grep -E $(BACKEND_SHOW)
-	$(PYTHON_EXE) scripts/views_check.py lib --corner $* --lib $@ --ports $(VIEWS)/$(DESIGN)_$*_ports.txt 2>&1 \
+	$(PYTHON_EXE) scripts/views_check.py lib --mode func --corner $* --lib $@ --ports $(VIEWS)/$(DESIGN)_$*_ports.txt 2>&1 \
 	  | tee $(LOGS)/views_check_$*_lib.log | grep -E "^(PASS|FAIL)"
+
+# Timing model of scan shift at each corner, in a session of its own
+# A static pattern keeps these files off the functional rule above, whose pattern matches them too.
+$(SHIFT_LIBS): $(VIEWS)/$(DESIGN)_shift_%.lib: $(STAMPS)/views.sha $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN)_slow.spef \
+                                               $(VIEWS)/$(DESIGN)_shift.sdc $(STAMPS)/views_checks.sha
+	mkdir -p $(LOGS) $(VIEWS)
+	CORNER=$* MODEL_MODE=shift $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_shift_$*.log | grep -E $(BACKEND_SHOW)
+	$(PYTHON_EXE) scripts/views_check.py lib --mode shift --corner $* --lib $@ --ports $(VIEWS)/$(DESIGN)_shift_$*_ports.txt 2>&1 \
+	  | tee $(LOGS)/views_check_shift_$*_lib.log | grep -E "^(PASS|FAIL)"
 
 # Parasitics of each corner
 $(VIEWS)/$(DESIGN)_%.spef: $(FINAL)/$(DESIGN)_slow.spef
@@ -57,8 +69,8 @@ $(VIEWS)/$(DESIGN)_%.spef: $(FINAL)/$(DESIGN)_slow.spef
 # report that could not be written stops the views.
 $(VIEWS)/$(DESIGN)_trunk.txt: $(FINAL)/$(DESIGN).odb $(STAMPS)/views_checks.sha
 	mkdir -p $(LOGS) $(VIEWS)
-	openroad -python -exit -no_splash scripts/trunk_report.py --odb $(FINAL)/$(DESIGN).odb --clock-port clk_core \
-	  --prefix clk_trunk_ --report $@.new > $(LOGS)/views_trunk.log 2>&1 || true
+	openroad -python -exit -no_splash scripts/trunk_report.py --odb $(FINAL)/$(DESIGN).odb --clock-ports clk_core,clk_reg \
+	  --report $@.new > $(LOGS)/views_trunk.log 2>&1 || true
 	grep -E "^(PASS|FAIL) trunk_report: [0-9]+ (trunk nets on|of [0-9]+ trunk nets)" $(LOGS)/views_trunk.log
 	(cat $@.new; echo; grep -E "^(trunk_report: .*: |PASS|FAIL)" $(LOGS)/views_trunk.log) > $@
 	rm $@.new
@@ -98,8 +110,34 @@ views-faults: views
 	sh scripts/expect_failure.sh fault-views-lib "the block gives" $(VIEW_FAULTS)/lib.log \
 	  $(PYTHON_EXE) scripts/views_check.py lib --corner slow --lib $(VIEW_FAULTS)/changed_arc.lib \
 	  --ports $(VIEWS)/$(DESIGN)_slow_ports.txt
+	sed -e 's/^\(rst_core_n clk_core setup_rising rise_constraint [^ ]*\) [0-9.-]*$$/\1 9.99999/' \
+	  $(VIEWS)/$(DESIGN)_shift_slow_ports.txt > $(VIEW_FAULTS)/changed_shift_ports.txt
+	sh scripts/expect_failure.sh fault-views-shift-lib "the block gives" $(VIEW_FAULTS)/shift_lib.log \
+	  $(PYTHON_EXE) scripts/views_check.py lib --mode shift --corner slow --lib $(VIEWS)/$(DESIGN)_shift_slow.lib \
+	  --ports $(VIEW_FAULTS)/changed_shift_ports.txt
+	sh scripts/expect_failure.sh fault-views-model-mode "does not name slow and func mode" $(VIEW_FAULTS)/model_mode.log \
+	  $(PYTHON_EXE) scripts/views_check.py lib --mode func --corner slow --lib $(VIEWS)/$(DESIGN)_shift_slow.lib \
+	  --ports $(VIEWS)/$(DESIGN)_shift_slow_ports.txt
+	rm -rf $(VIEW_FAULTS)/signoff
+	mkdir -p $(VIEW_FAULTS)/signoff
+	echo '{"checks": {"slack": {"items": [{"name": "setup/func/slow_1p08V_125C"}]}}}' > $(VIEW_FAULTS)/signoff/report.json
+	sh scripts/expect_failure.sh fault-port-budgets "missing .*sta.tsv" $(VIEW_FAULTS)/port_budgets.log \
+	  $(PYTHON_EXE) scripts/port_budget_table.py --signoff $(VIEW_FAULTS)/signoff
+	mkdir -p $(VIEW_FAULTS)/signoff/timing/func/slow_1p08V_125C
+	printf 'slack\tmax\tsetup\t0\tunknown\tdither.port_valid/D\tds_in_valid\n' \
+	  > $(VIEW_FAULTS)/signoff/timing/func/slow_1p08V_125C/sta.tsv
+	sh scripts/expect_failure.sh fault-port-budgets-figure "unparsed line 1" $(VIEW_FAULTS)/port_budgets_figure.log \
+	  $(PYTHON_EXE) scripts/port_budget_table.py --signoff $(VIEW_FAULTS)/signoff
 	sed -e '0,/ in   north /s/ in   north / out  north /' doc/pin_map.rst > $(VIEW_FAULTS)/pin_map.rst
 	sh scripts/expect_failure.sh fault-views-pin-map "differs from the pins of this layout" $(VIEW_FAULTS)/pin_map.log \
 	  openroad -python -exit -no_splash scripts/pin_map.py --odb $(FINAL)/$(DESIGN).odb \
 	  --output $(VIEW_FAULTS)/pins.rst --committed $(VIEW_FAULTS)/pin_map.rst
 	@echo "the view checks reject every fault, as they should"
+
+# Port budgets against the worst slack of the last sign-off run, for the README
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+
+port-budgets: $(STAMPS)/views_checks.sha
+	mkdir -p $(LOGS) $(FLOW)/reports
+	$(PYTHON_EXE) scripts/port_budget_table.py --signoff $(SIGNOFF_DIR) --output $(FLOW)/reports/port_budgets.rst 2>&1 \
+	  | tee $(LOGS)/port_budgets.log

@@ -82,6 +82,19 @@ if {[info exists ::env(MODE)]} {
 }
 set corner $::env(CORNER)
 
+# Name the model by corner, and by mode outside function
+set model_mode func
+if {[info exists ::env(MODEL_MODE)] && $::env(MODEL_MODE) ne ""} {
+    set model_mode $::env(MODEL_MODE)
+}
+if {$model_mode ni {func shift}} {
+    fail "no constraints for mode $model_mode"
+}
+set model_name ${design}_$corner
+if {$model_mode ne "func"} {
+    set model_name ${design}_${model_mode}_$corner
+}
+
 # Read the final database with this corner's Liberty only
 # With several corners loaded, a timing model takes the slow corner's clock-to-output.
 foreach lib [corner_libs $corner] {
@@ -90,7 +103,7 @@ foreach lib [corner_libs $corner] {
 read_db $flow_dir/final/$design.odb
 read_spef $flow_dir/final/${design}_$corner.spef
 
-# Derive the model's constraints from the written functional constraints
+# Derive the model's constraints from the written constraints of its mode
 # Port delays, loads and uncertainty belong to the chip. The clock ports lose their driving
 # cell, since the chip's tree drives them, and the crossing bounds go, since the model
 # states each arc against its own clock. Both clocks get one period, so every launch edge
@@ -101,7 +114,8 @@ set clock_ports {}
 set clock_of_port {}
 set derates {}
 set model_lines {}
-set sdc_lines [split [read_text $out_dir/${design}_func.sdc] "\n"]
+set mode_sdc $out_dir/${design}_$model_mode.sdc
+set sdc_lines [split [read_text $mode_sdc] "\n"]
 foreach line $sdc_lines {
     if {[regexp {^create_clock -name (\S+) .*\[get_ports \{(\S+)\}\]} $line -> name port]} {
         lappend clock_ports $port
@@ -131,9 +145,9 @@ foreach line $sdc_lines {
     lappend model_lines $line
 }
 if {![llength $derates] || ![llength $clock_ports] || ![dict size $port_clock]} {
-    fail "$out_dir/${design}_func.sdc gives no derates, clocks or port delays"
+    fail "$mode_sdc gives no derates, clocks or port delays"
 }
-set model_sdc $work_dir/${design}_${corner}_model.sdc
+set model_sdc $work_dir/${model_name}_model.sdc
 write_text $model_sdc [join $model_lines "\n"]
 read_sdc $model_sdc
 foreach port [dict keys $port_clock] {
@@ -145,15 +159,15 @@ foreach port [dict keys $port_clock] {
     }
 }
 if {![regexp -line {^set_load (?:-\S+ )*([0-9.]+) } [join $sdc_lines "\n"] -> port_load]} {
-    fail "$out_dir/${design}_func.sdc gives no output load"
+    fail "$mode_sdc gives no output load"
 }
 puts "views: model constraints $model_sdc, [dict size $port_clock] clocked ports, output load $port_load pF"
 
 # Write the model as the timer makes it
 # write_timing_model sets every derate aside while it works, so its arcs are nominal; the
 # characterization below replaces each of them with the derated figure.
-set stock_lib $work_dir/${design}_${corner}_stock.lib
-write_timing_model -library_name ${design}_$corner -cell_name $design $stock_lib
+set stock_lib $work_dir/${model_name}_stock.lib
+write_timing_model -library_name $model_name -cell_name $design $stock_lib
 set stock [read_text $stock_lib]
 
 # Find the load axis of the model's output tables
@@ -335,8 +349,8 @@ if {$deviation(table) > 0.1} {
 # Name the derates in the model's comment
 set text [join $lines "\n"]
 set derate_text [join [lmap line $derates {string map {set_timing_derate ""} $line}] ","]
-regsub {comment\s*:\s*"[^"]*";} $text "comment : \"$design at $corner, func mode, derates of the constraints in every arc:$derate_text\";" text
-write_text $out_dir/${design}_$corner.lib $text
+regsub {comment\s*:\s*"[^"]*";} $text "comment : \"$design at $corner, $model_mode mode, derates of the constraints in every arc:$derate_text\";" text
+write_text $out_dir/$model_name.lib $text
 
 # Report the block's port timing with and without the derates
 set report {}
@@ -350,10 +364,10 @@ dict for {key values} $derated {
     set derated_text [join [lmap value $values {format %.5f $value}] ,]
     lappend report [concat $key [list $nominal_text $derated_text]]
 }
-set handle [open $out_dir/${design}_${corner}_ports.txt w]
-puts $handle "# port clock arc edge nominal_ns derated_ns: $design at $corner, output load $port_load pF"
+set handle [open $out_dir/${model_name}_ports.txt w]
+puts $handle "# port clock arc edge nominal_ns derated_ns: $design at $corner in $model_mode mode, output load $port_load pF"
 foreach row [lsort -index 0 $report] {
     puts $handle [join $row " "]
 }
 close $handle
-puts "views of $design at $corner took [expr {[clock seconds] - $start}] s"
+puts "views of $design at $corner in $model_mode mode took [expr {[clock seconds] - $start}] s"

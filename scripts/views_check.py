@@ -15,6 +15,7 @@ parser.add_argument("--sdc", default="build/flow/views/privet_ec_func.sdc")
 parser.add_argument("--lib", default="build/flow/views/privet_ec_slow.lib")
 parser.add_argument("--ports", default="build/flow/views/privet_ec_slow_ports.txt", help="port timing of the block session")
 parser.add_argument("--corner", default="slow", help="slow, typ or fast")
+parser.add_argument("--mode", default="func", help="func or shift, the mode of the timing model")
 parser.add_argument("--derates", default="cell_late=1.12,cell_early=0.95,net_late=1.05,net_early=0.95")
 parser.add_argument("--chip-layer", default="TopMetal2", help="layer left to the chip")
 parser.add_argument("--output", default="build/flow/views/privet_ec_port_timing.rst")
@@ -244,6 +245,8 @@ def check_lib():
         problems.append(f"conditions are not {conditions[0]} V, {conditions[1]} C")
     if "derates of the constraints in every arc" not in text:
         problems.append("the comment does not state the derates")
+    if f"at {arguments.corner}, {arguments.mode} mode," not in text:
+        problems.append(f"the comment does not name {arguments.corner} and {arguments.mode} mode")
 
     # Compare every arc with the derated figure
     clock_names = {}
@@ -300,7 +303,8 @@ def check_lib():
         print(f"{name}: {problem}")
     if problems:
         fail(f"{len(problems)} problems in {arguments.lib}")
-    print(f"PASS {name}: {compared} values of {len(seen)} arcs equal the block's derated timing at {arguments.corner}")
+    print(f"PASS {name}: {compared} values of {len(seen)} arcs equal the block's derated timing at {arguments.corner} "
+          f"in {arguments.mode} mode")
 
 
 # Port timing by interface, model against block, for the integration notes
