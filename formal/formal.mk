@@ -61,3 +61,38 @@ formal-event-subband-fault:
 	echo "formal: event subband loaded from the queue $${status:-ERROR}"; \
 	grep -h "failed assertion" $(FORMAL_OUT)/event_subband_fault/run.log || true; \
 	test "$$status" = FAIL
+
+# Equivalence of mutant 28
+SQUARE_DIGITS_OUT := $(FORMAL_OUT)/square_digits
+SQUARE_DIGITS_FAULT := tests/faults/square_digits.patch
+
+.PHONY: formal-square-digits formal-square-digits-fault square-digits-copy
+
+# Copy the history and the case, and build the mutant from the history
+square-digits-copy:
+	@rm -rf $(SQUARE_DIGITS_OUT)
+	@mkdir -p $(SQUARE_DIGITS_OUT)/rtl $(SQUARE_DIGITS_OUT)/tests/cases
+	@cp rtl/pec_history.sv $(SQUARE_DIGITS_OUT)/rtl/
+	@cp rtl/pec_history.sv $(SQUARE_DIGITS_OUT)/rtl/pec_history_mutant.sv
+	@cp -r tests/cases/square_digits $(SQUARE_DIGITS_OUT)/tests/cases/
+	@patch -s -d $(SQUARE_DIGITS_OUT) -p1 < tests/cases/square_digits/pec_history_mutant.patch
+
+# Prove that square digits without their reset (mutant 28) reach no output of the history
+formal-square-digits: square-digits-copy
+	@for task in prove; do \
+	  echo "formal: square digits $$task started"; \
+	  (cd $(SQUARE_DIGITS_OUT)/tests/cases/square_digits && TMPDIR=/tmp sby -f -d ../../../$$task square_digits.sby $$task \
+	    > ../../../$$task.log 2>&1); \
+	  status=$$(cut -d' ' -f1 $(SQUARE_DIGITS_OUT)/$$task/status 2>/dev/null); \
+	  echo "formal: square digits $$task $${status:-ERROR} (log $(SQUARE_DIGITS_OUT)/$$task.log)"; \
+	  test "$$status" = PASS || exit 1; \
+	done
+
+# Run the bounded check with digits that keep their value through the reset, which must fail
+formal-square-digits-fault: square-digits-copy
+	@patch -s -d $(SQUARE_DIGITS_OUT) -p1 < $(SQUARE_DIGITS_FAULT)
+	@cd $(SQUARE_DIGITS_OUT)/tests/cases/square_digits && TMPDIR=/tmp sby -f -d ../../../fault square_digits.sby bmc > ../../../fault.log 2>&1 || true
+	@status=$$(cut -d' ' -f1 $(SQUARE_DIGITS_OUT)/fault/status 2>/dev/null); \
+	echo "formal: square digits held through the reset $${status:-ERROR}"; \
+	grep -h "failed assertion" $(SQUARE_DIGITS_OUT)/fault.log || true; \
+	test "$$status" = FAIL

@@ -47,6 +47,8 @@ step lane-gate-capture-fault make lane-gate-capture-fault
 # Equivalence proof of the event subband's load condition, and its bounded check on a bad one
 step formal-event-subband make formal-event-subband
 step formal-event-subband-fault make formal-event-subband-fault
+step formal-square-digits make formal-square-digits
+step formal-square-digits-fault make formal-square-digits-fault
 
 # Flow through placement with its own checks and their faults
 step flow make ci-flow
