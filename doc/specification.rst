@@ -455,6 +455,35 @@ nets and 1.5 times on nets over 50 fF, and the worst single path lost 1.7 ns
 between the estimate and extraction. Setup is repaired after the tree with a
 margin of 0.25 ns for the long nets that the scale still underestimates.
 
+The stages before routing repair slew with a margin of 30% (to 0.63 ns) on
+estimated wires, at the tree and on the global routes, and 10% at the first
+repair after placement. Measured on the routed database of run
+``fourth_route`` before its ECO, against extraction at slow: over the 3,547
+pins whose extracted slew exceeds 0.45 ns, extracted over placement-estimated
+slew has a median of 0.99, a 90th percentile of 1.73, a 99th of 2.54 and a
+maximum of 4.16, and 84% of those pins lie within the 30% margin. All 120
+pins over 0.9 ns after routing were estimated under 0.63 ns: the misses come
+from detours that no estimate sees, such as nets taken round the middle strip's
+macros, where Metal4 cannot cross upright. A wider margin would buffer many
+nets for the sake of a few, so the margin stays at 30% and the ECO repairs
+slew on the extracted wires: it sizes up a buffer or inverter that drives an
+over-limit net two steps, and puts a buffer beside a logic gate that drives
+one, since no size of the gate drives such a wire; only the nets of the
+changed cells are routed again. In run ``fourth_route`` two ``sg13g2_a21oi_2``
+gates each drove about 760 um of Metal4 and Metal5 round a history bank to a
+wire buffer 230 um away (0.40 ns estimated, 1.16 ns extracted), because the
+route stage split their nets with that buffer on the straight line.
+
+The ECO stage holds the clock network out of its repairs and keeps the wires
+of the trunk nets fixed while it routes. The detailed router, reading back
+wires of a non-default rule, takes them at the default width, finds spacing
+markers that the route stage left none of, routes parts of those nets again
+and writes each back without the pieces outside the part it routed, with no
+marker left. It did so even on the unchanged routed database of run
+``fourth_route`` (187 markers in its first iteration, 76 trunk nets open); with
+the trunk's wires fixed the first route of the ECO left no net open. The stage
+still extracts after each route and routes again any net that it finds open.
+
 The ECO stage on the routed database repairs slew and capacitance with a 30%
 margin and hold with 0.10 ns at slow and fast. A hold repair made on nets that
 had no wires yet lost 0.079 ns once they were routed and extracted (a trial on
@@ -511,8 +540,19 @@ width and spacing and are routed on Metal4 and Metal5. The clock pins stand on
 Metal4. Only the via stacks and landing shapes at cell pins lie below Metal4. A
 landing may run up to 1 um from the pin, which covers the Metal2 and Metal3
 pads of a via stack stretched by up to two 0.48 um tracks to meet a Metal4
-track. The trunk report lists any longer shape below Metal4 with its length
-as routed wire. Skew over every sink, macro
+track. The route stage routes the trunk nets alone before any other net, with
+Metal4 as the detailed router's lowest routing layer, so that only the via
+stacks at the pins lie below Metal4, and fixes their wires before the other
+nets are routed round them; the ECO stage keeps them fixed while it routes
+(runs/trunk_trials.rst gives the trials behind this). The trunk report
+(``scripts/trunk_report.py``) finds every trunk net of both clocks as the
+clock tree stage marks them, from each clock port through buffers, inverters
+and clock gates to every net that drives no register or macro clock pin, and
+lists each with its layers, widths and the smallest space from its shapes on
+Metal4 and Metal5 to any other shape on that layer. It fails a net with a
+longer shape below Metal4 (given with its length as routed wire), a wire
+narrower than the rule, a space below the rule's 0.42 um, or a missing rule.
+Skew over every sink, macro
 clock pins included, stays within 0.6 ns, insertion delay within 2.7 ns at
 the slow corner, and clock transition within 0.45 ns at every corner. SRAM
 inputs meet their hold time of up to about 1 ns at slow with delay cells; the

@@ -148,3 +148,93 @@ proc report_stage {name start} {
     close $report
     puts "stage $name: $cells standard cells, [format %.0f $area] um2, utilization [format %.1f $utilization]%, $runtime s"
 }
+
+# Write a net's wire again with every path of the given type
+# The paths are copied shape by shape, with each point's extension and each patch read from
+# the wire's own data, since the wire decoder's point queries return nothing in Tcl.
+proc set_wire_type {net type} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return
+    }
+    set paths {}
+    set walk [odb::dbWirePathItr]
+    $walk begin $wire
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    while {[$walk getNextPath $path]} {
+        if {[$path cget -is_short] || [$path cget -iterm] ne "NULL" || [$path cget -bterm] ne "NULL"} {
+            fail "wire of [$net getName] has a path that set_wire_type cannot copy"
+        }
+        set point [$path cget -point]
+        set shapes {}
+
+        # Copy each shape's fields at once, since the iterator reuses its shape
+        while {[$walk getNextShape $shape]} {
+            set end [$shape cget -point]
+            set geometry [$shape cget -shape]
+            set via NULL
+            if {[$geometry isVia]} {
+                if {[$geometry getTechVia] ne "NULL"} {
+                    set via [list tech [$geometry getTechVia]]
+                } else {
+                    set via [list block [$geometry getVia]]
+                }
+            }
+            lappend shapes [list [$shape cget -junction_id] $via [$end x] [$end y]]
+        }
+
+        # Take the layer rule from the net, since the path's rule reaches Tcl with the wrong type
+        set rule NULL
+        if {[$path cget -rule] ne "NULL"} {
+            set rule [[$net getNonDefaultRule] getLayerRule [$path cget -layer]]
+        }
+        lappend paths [list [$path cget -layer] $rule [$path cget -is_branch] \
+            [$path cget -junction_id] [$point x] [$point y] $shapes]
+    }
+
+    # Note the patches, which follow the start point of a path without shapes
+    set patches [dict create]
+    foreach item $paths {
+        set id [lindex $item 3]
+        if {![llength [lindex $item 6]] && ([$wire getOpcode [expr {$id + 1}]] & 31) == 14} {
+            dict set patches $id [lmap offset {1 2 3 4} {$wire getData [expr {$id + $offset}]}]
+        }
+    }
+
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    set ids [dict create]
+    foreach item $paths {
+        lassign $item layer rule branch id x y shapes
+        set rule_args [expr {$rule eq "NULL" ? {} : [list $rule]}]
+        if {$branch} {
+            $encoder newPath [dict get $ids $id] $type {*}$rule_args
+        } else {
+            $encoder newPath $layer $type {*}$rule_args
+            dict set ids $id [$encoder addPoint $x $y {*}[point_extension $wire $id]]
+        }
+        if {[dict exists $patches $id]} {
+            $encoder addRect {*}[dict get $patches $id]
+        }
+        foreach entry $shapes {
+            lassign $entry shape_id via end_x end_y
+            if {$via eq "NULL"} {
+                dict set ids $shape_id [$encoder addPoint $end_x $end_y {*}[point_extension $wire $shape_id]]
+            } elseif {[lindex $via 0] eq "tech"} {
+                dict set ids $shape_id [$encoder addTechVia [lindex $via 1]]
+            } else {
+                dict set ids $shape_id [$encoder addVia [lindex $via 1]]
+            }
+        }
+    }
+    $encoder end
+}
+
+# Give the extension that a wire stores with one of its points, if any
+proc point_extension {wire id} {
+    if {$id + 1 < [$wire length] && ([$wire getOpcode [expr {$id + 1}]] & 31) == 11} {
+        return [$wire getData [expr {$id + 1}]]
+    }
+    return {}
+}

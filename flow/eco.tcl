@@ -35,6 +35,7 @@ set diode_cell sg13g2_antennanp
 set antenna_rounds 3
 set open_rounds 4
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
+set slew_buffer_cell sg13g2_buf_8
 
 # Count the slew and capacitance violations at one corner
 proc violations {check corner} {
@@ -133,6 +134,23 @@ dict for {name inst} $clock_cells {
     $inst setDoNotTouch 1
 }
 puts "eco: [dict size $clock_nets] clock nets and [dict size $clock_cells] clock cells held"
+
+# Fix the wires of the held clock nets with the clock_trunk rule
+# Reading such routed wires back, the detailed router finds spacing violations on Metal4 and
+# Metal5 that the route stage left none of, routes parts of those nets again and writes each
+# net back without the pieces outside the part, so the net is open and no marker remains. In a trial it did so
+# even on the unchanged routed database (187 markers in its first iteration, 76 trunk nets
+# open, clk_trunk_half_0_1_west_south_out with only the via stacks over its two pins left).
+# A FIXED wire is left as it is. Fixing every held clock net instead left 8 Metal2 shorts
+# beside the leaf clock pins.
+set trunk_count 0
+dict for {name net} $clock_nets {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+        set_wire_type $net FIXED
+        incr trunk_count
+    }
+}
+puts "eco: wires of $trunk_count clock trunk nets fixed"
 
 # Keep every size of the registers and clock gates out of the repairs
 # A resized register moves its clock pin, so its clock net would be routed again (20 leaf
@@ -249,10 +267,9 @@ proc open_nets {} {
 }
 
 # Route in detail, repair antennas, fill, and route again any net left open
-# In a trial of this ECO the detailed router took up parts of clock nets beside the changed
-# nets and wrote some of them back with a gap (85 clock nets, the trunk among them), without
-# a marker. Every net that the extraction finds open loses its whole wire and is routed
-# again, until none is open.
+# The detailed router marks no open, so every net that the extraction finds open loses its
+# whole wire and is routed again, until none is open. Before the clock trunk wires were fixed
+# this caught the trunk nets that the router had broken.
 proc route_changes {pass} {
     for {set attempt 1} {1} {incr attempt} {
         detailed_route -output_drc $::out_dir/drc.rpt -verbose 1
@@ -288,12 +305,18 @@ proc route_changes {pass} {
     }
 }
 
-# Size up the buffers that the extracted wires leave over the slew limit
+# Size up the buffers that the extracted wires leave over the slew limit, and buffer the
+# logic gates that drive such wires
 # repair_design judges a net that has no estimate of its own as wire-free (EST-0027), so it
 # passes long nets with few loads that the extraction reads over the limit (57 pins at slow
 # after two passes in a trial on the third routed database, most on buffer outputs). Each such
-# buffer or inverter takes the size two steps up.
-proc size_up_slow_drivers {corner} {
+# buffer or inverter takes the size two steps up. A logic gate has no size that drives a long
+# wire: in the fourth routed run two sg13g2_a21oi_2 outputs drove 765 and 756 um of Metal4 and
+# Metal5 around an SRAM (230 um apart as the crow flies, 0.40 ns estimated before routing,
+# 1.16 ns extracted), since the route stage split their nets with a wire buffer on the straight
+# line and the global router took the first part round the macro. Such a gate gets a buffer
+# beside its output, which then drives the wire; only the gate's net is routed again.
+proc size_up_slow_drivers {corner pass} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators -scenes $corner
     set text [sta::redirect_string_end]
@@ -308,11 +331,20 @@ proc size_up_slow_drivers {corner} {
         }
     }
     set sized 0
+    set buffered 0
     dict for {name driver} $drivers {
         set cell [get_cells -of_objects $driver]
         set master [get_property $cell ref_name]
-        if {[[sta::sta_to_db_inst $cell] isDoNotTouch] || ![regexp {^(.*_)(\d+)$} $master -> family drive]
-                || (![get_property $cell is_buffer] && ![get_property $cell is_inverter])} {
+        if {[[sta::sta_to_db_inst $cell] isDoNotTouch] || ![regexp {^(.*_)(\d+)$} $master -> family drive]} {
+            continue
+        }
+        if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+            set box [[sta::sta_to_db_pin $driver] getBBox]
+            set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+            insert_buffer -buffer_cell $::slew_buffer_cell -net [get_full_name [get_nets -of_objects $driver]] -location [list $x $y] \
+                -buffer_name eco_${pass}_slew_$buffered -net_name eco_${pass}_slew_net_$buffered
+            incr buffered
             continue
         }
         set sizes {}
@@ -329,7 +361,7 @@ proc size_up_slow_drivers {corner} {
             incr sized
         }
     }
-    puts "eco: [dict size $drivers] drivers over the slew limit at $corner, $sized buffers sized up"
+    puts "eco: [dict size $drivers] drivers over the slew limit at $corner, $sized buffers sized up, $buffered logic gates buffered"
 }
 
 # Keep signals on Metal2 to Metal5 and the clock trunk on Metal4 and Metal5
@@ -372,7 +404,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     global_route -start_incremental
     if {$repair_electrical} {
         repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-        size_up_slow_drivers slow
+        size_up_slow_drivers slow $pass
     }
     if {$repair_setup} {
         if {$pass == 1} {
@@ -496,6 +528,9 @@ check_placement
 # Release the clock network and save the database
 dict for {name net} $clock_nets {
     $net setDoNotTouch 0
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        set_wire_type $net ROUTED
+    }
 }
 dict for {name inst} $clock_cells {
     $inst setDoNotTouch 0
