@@ -474,15 +474,19 @@ gates each drove about 760 um of Metal4 and Metal5 round a history bank to a
 wire buffer 230 um away (0.40 ns estimated, 1.16 ns extracted), because the
 route stage split their nets with that buffer on the straight line.
 
-The ECO stage holds the clock network out of its repairs and keeps the wires
-of the trunk nets fixed while it routes. The detailed router, reading back
+The ECO stage holds the clock network out of its repairs and fixes the wires
+of the trunk nets for its first detailed route. The detailed router, reading back
 wires of a non-default rule, takes them at the default width, finds spacing
 markers that the route stage left none of, routes parts of those nets again
 and writes each back without the pieces outside the part it routed, with no
 marker left. It did so even on the unchanged routed database of run
 ``fourth_route`` (187 markers in its first iteration, 76 trunk nets open); with
-the trunk's wires fixed the first route of the ECO left no net open. The stage
-still extracts after each route and routes again any net that it finds open.
+the trunk's wires fixed the first route of the ECO left no net open. Later
+detailed routes of the same session left no trunk net open in run
+``fourth_route``, while a trunk net kept fixed through a second pass was found
+open after its antenna repair and stayed open when routed again, so the wires
+are fixed for the first route only. The stage still extracts after each route
+and routes again any net that it finds open.
 
 The ECO stage on the routed database repairs slew and capacitance with a 30%
 margin and hold with 0.10 ns at slow and fast. A hold repair made on nets that
@@ -543,8 +547,9 @@ pads of a via stack stretched by up to two 0.48 um tracks to meet a Metal4
 track. The route stage routes the trunk nets alone before any other net, with
 Metal4 as the detailed router's lowest routing layer, so that only the via
 stacks at the pins lie below Metal4, and fixes their wires before the other
-nets are routed round them; the ECO stage keeps them fixed while it routes
-(runs/trunk_trials.rst gives the trials behind this). The trunk report
+nets are routed round them, and frees them again for antenna repair; the ECO
+stage fixes them for its first detailed route (runs/trunk_trials.rst gives
+the trials behind this). The trunk report
 (``scripts/trunk_report.py``) finds every trunk net of both clocks as the
 clock tree stage marks them, from each clock port through buffers, inverters
 and clock gates to every net that drives no register or macro clock pin, and

@@ -143,14 +143,37 @@ puts "eco: [dict size $clock_nets] clock nets and [dict size $clock_cells] clock
 # open, clk_trunk_half_0_1_west_south_out with only the via stacks over its two pins left).
 # A FIXED wire is left as it is. Fixing every held clock net instead left 8 Metal2 shorts
 # beside the leaf clock pins.
+#
+# The wires are fixed for the session's first detailed route only, the one that reads them
+# from the database; the later detailed routes of a session left no trunk net open in run
+# fourth_route (pass 1's second attempt, pass 2). Kept fixed through the whole stage in a
+# trial (eco_fixed_trunk in runs/eco_trials.rst), one trunk net was open after pass 2, whose
+# antenna repair had added 5 diodes, and stayed open when routed again; the cause was not
+# established.
 set trunk_count 0
+set trunk_fixed {}
 dict for {name net} $clock_nets {
     if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
         set_wire_type $net FIXED
+        lappend trunk_fixed $net
         incr trunk_count
     }
 }
-puts "eco: wires of $trunk_count clock trunk nets fixed"
+puts "eco: wires of $trunk_count clock trunk nets fixed for the first detailed route"
+
+# Set the trunk's wires back to routed after the first detailed route
+proc release_trunk {} {
+    if {![llength $::trunk_fixed]} {
+        return
+    }
+    foreach net $::trunk_fixed {
+        if {[$net getWire] ne "NULL"} {
+            set_wire_type $net ROUTED
+        }
+    }
+    puts "eco: wires of [llength $::trunk_fixed] clock trunk nets routed again after the first detailed route"
+    set ::trunk_fixed {}
+}
 
 # Keep every size of the registers and clock gates out of the repairs
 # A resized register moves its clock pin, so its clock net would be routed again (20 leaf
@@ -273,6 +296,7 @@ proc open_nets {} {
 proc route_changes {pass} {
     for {set attempt 1} {1} {incr attempt} {
         detailed_route -output_drc $::out_dir/drc.rpt -verbose 1
+        release_trunk
         for {set round 0} {$round < $::antenna_rounds && [check_antennas]} {incr round} {
             remove_fillers
             repair_antennas $::diode_cell -iterations 5 -ratio_margin 10 -allow_congestion
@@ -526,11 +550,9 @@ if {[file exists $out_dir/drc.rpt] && [file size $out_dir/drc.rpt] > 0} {
 check_placement
 
 # Release the clock network and save the database
+release_trunk
 dict for {name net} $clock_nets {
     $net setDoNotTouch 0
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        set_wire_type $net ROUTED
-    }
 }
 dict for {name inst} $clock_cells {
     $inst setDoNotTouch 0

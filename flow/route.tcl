@@ -71,9 +71,8 @@ check_placement
 # routed alone (runs/trunk_trials.rst): the detailed router takes the clock layers of the
 # global route only as guides, and near a pin it jogs on the layers below. With Metal4 as
 # its lowest routing layer, only the via stacks at the pins lie below Metal4. The trunk's
-# wires are then fixed, so that the signal route and the ECO leave them as they are: read
-# back, they are taken at the default width and parts of them rewritten with gaps (see the
-# ECO stage). A trunk net that this route leaves with a marker stays free for the next.
+# wires are then fixed for the route of the other nets, which would otherwise move them to
+# make room. A trunk net that this route leaves with a marker stays free for the next.
 set block [ord::get_db_block]
 write_guides $out_dir/$design.guide
 set trunk_nets {}
@@ -116,6 +115,14 @@ foreach net $guided {
 
 # Route in detail
 detailed_route -output_drc $out_dir/drc.rpt -output_maze $out_dir/maze.log -verbose 1
+
+# Free the trunk's wires again, so that antenna repair can add a diode to a trunk net and the
+# router reach it
+foreach net $trunk_nets {
+    if {[$net getWire] ne "NULL"} {
+        set_wire_type $net ROUTED
+    }
+}
 
 # Repeat antenna repair until clean
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {

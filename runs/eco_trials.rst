@@ -1,0 +1,52 @@
+ECO trials
+==========
+
+Two runs of the ECO stage on the routed database of run ``fourth_route``
+(commit c5518bf), each from a copy of that database and its route-stage
+parasitics, at 8 threads, outside ``make``. They judged the two changes to
+the ECO stage ahead of the release run of 1.1.
+
+``eco_gate_buffers``: slew
+--------------------------
+
+The ECO of commit 54213ef with one change: a logic gate that drives a net
+over the slew limit gets an ``sg13g2_buf_8`` beside its output. In run
+``fourth_route`` two ``sg13g2_a21oi_2`` outputs (``_59004_``, ``_59000_``)
+drove 765 and 756 um of Metal4 and Metal5 round a history bank to wire
+buffers 230 um away: the route stage had split their nets with a wire buffer on
+the straight line, and the global router took the part from the gate round
+the macro. Their slew was 0.40 ns in the placement estimate and 1.16 ns
+extracted.
+
+* Pass 1 found 5 drivers over the limit at slow and buffered 5 logic gates;
+  pass 2 found none.
+* The stage's own check, one session a corner and mode on the final
+  extraction: no slew or capacitance violation anywhere; setup 0.492 ns at
+  slow in ``func`` and 5.685 ns in ``shift``; hold 0.267 ns at slow and 0.100
+  ns at fast; clock check PASS (0.146 ns slew, 0.307 ns skew, 2.16 ns
+  insertion).
+* ``signoff run --only electrical,slack`` on its final stage: electrical 19 of
+  19 items, slack 42 of 42 (setup 0.492 ns, hold 0.100 ns).
+
+Comparison of slews on the routed database before the ECO, placement
+estimate against extraction at slow, over the 3,547 pins whose extracted slew
+exceeds 0.45 ns: ratio median 0.99, 90th percentile 1.73, 99th 2.54, maximum
+4.16; 84% within the 30% margin of the repairs before routing. All 120 pins
+over 0.9 ns were estimated under 0.63 ns.
+
+``eco_fixed_trunk``: clock opens
+--------------------------------
+
+As ``eco_gate_buffers``, with the wires of the 424 trunk nets set FIXED while
+the stage routes and set back to ROUTED before it writes the database.
+
+* Pass 1, first detailed route: 0 open nets (76 clock trunk nets open in the
+  same route of run ``fourth_route`` and of ``eco_gate_buffers``, each found
+  by the extraction and routed again).
+* Before the change, a detailed route of the unchanged routed database alone,
+  with no repair, no held nets and no incremental global route, gave 187
+  markers on Metal4 and Metal5 in its first iteration and left the same 76
+  trunk nets open with no marker; ``clk_trunk_half_0_1_west_south_out`` kept
+  only the via stacks over its two pins and a new 23 um piece between them.
+  Fixing the wires of all 1,604 clock nets instead left 8 Metal2 shorts beside
+  leaf clock pins that the router never cleared.
