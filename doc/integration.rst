@@ -307,8 +307,10 @@ into ``build/flow/views``, checks each one and fails on a broken view.
    * - trunk report
      - ``privet_ec_trunk.txt``
      - all
-     - every ``clk_core`` trunk net with its rule, and per layer its wire
-       length and widths, then the verdict of ``scripts/trunk_report.py``
+     - every trunk net of ``clk_core`` and ``clk_reg`` with its rule, its
+       wire length per layer, its widths and the smallest space to another
+       shape on Metal4 and Metal5, then the verdict of
+       ``scripts/trunk_report.py``
    * - pin map
      - ``privet_ec_pins.rst``
      - all

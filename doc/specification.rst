@@ -544,12 +544,10 @@ width and spacing and are routed on Metal4 and Metal5. The clock pins stand on
 Metal4. Only the via stacks and landing shapes at cell pins lie below Metal4. A
 landing may run up to 1 um from the pin, which covers the Metal2 and Metal3
 pads of a via stack stretched by up to two 0.48 um tracks to meet a Metal4
-track. The route stage routes the trunk nets alone before any other net, with
-Metal4 as the detailed router's lowest routing layer, so that only the via
-stacks at the pins lie below Metal4, and fixes their wires before the other
-nets are routed round them, and frees them again for antenna repair; the ECO
-stage fixes them for its first detailed route (runs/trunk_trials.rst gives
-the trials behind this). The trunk report
+track. The detailed router routes the trunk with the other nets and jogs on
+Metal2 and Metal3 near many trunk pins, which the trunk report fails; the
+trials in runs/trunk_trials.rst did not remove the jogs within the flow, and
+the item stays open. The trunk report
 (``scripts/trunk_report.py``) finds every trunk net of both clocks as the
 clock tree stage marks them, from each clock port through buffers, inverters
 and clock gates to every net that drives no register or macro clock pin, and

@@ -65,64 +65,9 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-# Route the clock trunk alone first, from each pin's via stack on Metal4 and Metal5
-# Routed with the signals, 238 of the 424 trunk nets of run fourth_route kept Metal2 and
-# Metal3 runs of up to 72 um beside their pins, and 224 still did when the clock nets were
-# routed alone (runs/trunk_trials.rst): the detailed router takes the clock layers of the
-# global route only as guides, and near a pin it jogs on the layers below. With Metal4 as
-# its lowest routing layer, only the via stacks at the pins lie below Metal4. The trunk's
-# wires are then fixed for the route of the other nets, which would otherwise move them to
-# make room. A trunk net that this route leaves with a marker stays free for the next.
-set block [ord::get_db_block]
-write_guides $out_dir/$design.guide
-set trunk_nets {}
-set guided {}
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        lappend trunk_nets $net
-    } elseif {[llength [$net getGuides]]} {
-        lappend guided $net
-        $net clearGuides
-    }
-}
-set_routing_layers -signal [join $trunk_layers -] -clock [join $trunk_layers -]
-detailed_route -output_drc $out_dir/drc_trunk.rpt -verbose 1
-set marked [dict create]
-if {[file exists $out_dir/drc_trunk.rpt]} {
-    set report_file [open $out_dir/drc_trunk.rpt]
-    foreach {match name} [regexp -all -inline {net:(\S+)} [read $report_file]] {
-        dict set marked $name 1
-    }
-    close $report_file
-}
-set fixed 0
-foreach net $trunk_nets {
-    if {[$net getWire] ne "NULL" && ![dict exists $marked [$net getName]]} {
-        set_wire_type $net FIXED
-        incr fixed
-    }
-}
-puts "trunk route: [llength $trunk_nets] trunk nets, $fixed fixed, [dict size $marked] nets with markers"
-
-# Give the other nets their guides back and route them with the signal layers
-set_routing_layers -signal [join $signal_layers -] -clock [join [list [lindex $trunk_layers 0] [lindex $trunk_layers end]] -]
-read_guides $out_dir/$design.guide
-foreach net $guided {
-    if {![llength [$net getGuides]]} {
-        fail "net [$net getName] has no route guides after reading them back"
-    }
-}
-
 # Route in detail
+write_guides $out_dir/$design.guide
 detailed_route -output_drc $out_dir/drc.rpt -output_maze $out_dir/maze.log -verbose 1
-
-# Free the trunk's wires again, so that antenna repair can add a diode to a trunk net and the
-# router reach it
-foreach net $trunk_nets {
-    if {[$net getWire] ne "NULL"} {
-        set_wire_type $net ROUTED
-    }
-}
 
 # Repeat antenna repair until clean
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {

@@ -51,8 +51,19 @@ the Metal4 track that it prefers. Obstructions round the pins only move the
 jogs into the obstructions: the router's access shapes and minimum-area
 patches do not fit a hole that leaves no room for a run. Setting the router's
 lowest routing layer to Metal4 for the trunk alone leaves only the via stacks
-at the pins below Metal4, and the route stage now does so: it routes the trunk
-nets first, fixes their wires and then routes every other net round them.
+at the pins below Metal4.
+
+``two_phase_route`` put the last trial into the route stage (commit
+a74528a): the trunk routed alone with Metal4 as the lowest layer (0 markers,
+all 424 nets fixed), then the other nets' guides read back and every other
+net routed round the fixed trunk in the same session. That second detailed
+route was about ten times slower than the route of run ``fourth_route``: 10%
+of its first iteration took 11 min 41 s, against 3 min 16 s for the whole
+first iteration of run ``fourth_route`` (with two other jobs on the machine,
+which slowed it at most about twice). It was stopped, the route stage went
+back to routing the trunk with the signals, and the trunk item stays open. Not
+tried: routing the trunk in a session of its own and reading its fixed wires
+into the route stage's session, which might avoid the slow second route.
 
 How the trials were run: ``runs/trunk_trials/clock_alone.tcl`` routes the
 clock nets of a clock tree database alone (``metal4_floor`` is the same script
