@@ -474,19 +474,16 @@ gates each drove about 760 um of Metal4 and Metal5 round a history bank to a
 wire buffer 230 um away (0.40 ns estimated, 1.16 ns extracted), because the
 route stage split their nets with that buffer on the straight line.
 
-The ECO stage holds the clock network out of its repairs and fixes the wires
-of the trunk nets for its first detailed route. The detailed router, reading back
-wires of a non-default rule, takes them at the default width, finds spacing
-markers that the route stage left none of, routes parts of those nets again
-and writes each back without the pieces outside the part it routed, with no
-marker left. It did so even on the unchanged routed database of run
-``fourth_route`` (187 markers in its first iteration, 76 trunk nets open); with
-the trunk's wires fixed the first route of the ECO left no net open. Later
-detailed routes of the same session left no trunk net open in run
-``fourth_route``, while a trunk net kept fixed through a second pass was found
-open after its antenna repair and stayed open when routed again, so the wires
-are fixed for the first route only. The stage still extracts after each route
-and routes again any net that it finds open.
+The ECO stage holds the clock network out of its repairs. Its first detailed
+route reads the wires of the trunk's rule back from the database at the
+default width, finds spacing markers that the route stage left none of,
+routes parts of those nets again and writes each back without the pieces
+outside the part it routed, with no marker left: it did so even on the
+unchanged routed database of run ``fourth_route`` (187 markers in its first
+iteration, 76 trunk nets open). The stage therefore extracts after each route
+and routes again every net that it finds open, until none is. Fixing the
+trunk's wires kept them whole in the first route but did not serve the whole
+stage (``runs/eco_trials.rst``), so the flow does not fix them.
 
 The ECO stage on the routed database repairs slew and capacitance with a 30%
 margin and hold with 0.10 ns at slow and fast. A hold repair made on nets that

@@ -135,46 +135,6 @@ dict for {name inst} $clock_cells {
 }
 puts "eco: [dict size $clock_nets] clock nets and [dict size $clock_cells] clock cells held"
 
-# Fix the wires of the held clock nets with the clock_trunk rule
-# Reading such routed wires back, the detailed router finds spacing violations on Metal4 and
-# Metal5 that the route stage left none of, routes parts of those nets again and writes each
-# net back without the pieces outside the part, so the net is open and no marker remains. In a trial it did so
-# even on the unchanged routed database (187 markers in its first iteration, 76 trunk nets
-# open, clk_trunk_half_0_1_west_south_out with only the via stacks over its two pins left).
-# A FIXED wire is left as it is. Fixing every held clock net instead left 8 Metal2 shorts
-# beside the leaf clock pins.
-#
-# The wires are fixed for the session's first detailed route only, the one that reads them
-# from the database; the later detailed routes of a session left no trunk net open in run
-# fourth_route (pass 1's second attempt, pass 2). Kept fixed through the whole stage in a
-# trial (eco_fixed_trunk in runs/eco_trials.rst), one trunk net was open after pass 2, whose
-# antenna repair had added 5 diodes, and stayed open when routed again; the cause was not
-# established.
-set trunk_count 0
-set trunk_fixed {}
-dict for {name net} $clock_nets {
-    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-        set_wire_type $net FIXED
-        lappend trunk_fixed $net
-        incr trunk_count
-    }
-}
-puts "eco: wires of $trunk_count clock trunk nets fixed for the first detailed route"
-
-# Set the trunk's wires back to routed after the first detailed route
-proc release_trunk {} {
-    if {![llength $::trunk_fixed]} {
-        return
-    }
-    foreach net $::trunk_fixed {
-        if {[$net getWire] ne "NULL"} {
-            set_wire_type $net ROUTED
-        }
-    }
-    puts "eco: wires of [llength $::trunk_fixed] clock trunk nets routed again after the first detailed route"
-    set ::trunk_fixed {}
-}
-
 # Keep every size of the registers and clock gates out of the repairs
 # A resized register moves its clock pin, so its clock net would be routed again (20 leaf
 # clock nets in a trial on the third routed database). A cell's sizes share its name up to
@@ -291,12 +251,16 @@ proc open_nets {} {
 
 # Route in detail, repair antennas, fill, and route again any net left open
 # The detailed router marks no open, so every net that the extraction finds open loses its
-# whole wire and is routed again, until none is open. Before the clock trunk wires were fixed
-# this caught the trunk nets that the router had broken.
+# whole wire and is routed again, until none is open. The first detailed route of the session
+# reads the clock trunk's wires of rule clock_trunk back from the database at the default
+# width, finds spacing markers that the route stage left none of, routes parts of those nets
+# again and writes each back without the pieces outside the part, with no marker: it did so
+# on the unchanged routed database of run fourth_route (187 markers in its first iteration,
+# 76 trunk nets open). Fixing the trunk's wires avoided it but did not serve the whole stage
+# (runs/eco_trials.rst), so this loop routes those nets again.
 proc route_changes {pass} {
     for {set attempt 1} {1} {incr attempt} {
         detailed_route -output_drc $::out_dir/drc.rpt -verbose 1
-        release_trunk
         for {set round 0} {$round < $::antenna_rounds && [check_antennas]} {incr round} {
             remove_fillers
             repair_antennas $::diode_cell -iterations 5 -ratio_margin 10 -allow_congestion
@@ -550,7 +514,6 @@ if {[file exists $out_dir/drc.rpt] && [file size $out_dir/drc.rpt] > 0} {
 check_placement
 
 # Release the clock network and save the database
-release_trunk
 dict for {name net} $clock_nets {
     $net setDoNotTouch 0
 }

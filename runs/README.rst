@@ -155,8 +155,47 @@ cells only; the six macros add 526,766 um2.
      - 0
      - routing 0; DRC not run
      - 1,098,343 (62,456 cells, fill left out)
+   * - ``eco_gate_buffers``
+     - 80e2a3a
+     - ECO and final stage by hand on the routed database of ``fourth_route``,
+       sign-off electrical and slack only
+     - 0.492
+     - 0.0
+     - 0.100 (fast)
+     - 0
+     - not run
+     -
+   * - ``eco_fixed_trunk``
+     - 80e2a3a
+     - ECO by hand on the same database; stopped in pass 2
+     - 0.488 (pass 1)
+     - 0.0
+     - 0.100 (fast, pass 1)
+     - 0
+     - 0 (router)
+     -
+   * - ``eco_first_route_fixed``
+     - 80e2a3a
+     - ECO by hand on the same database; stopped in pass 1
+     -
+     -
+     -
+     - 0
+     - 424 trunk nets open after the wire rewrite
+     -
+   * - ``trunk_trials``
+     - 80e2a3a
+     - clock nets routed alone on the clock tree database of
+       ``fourth_route``; one route stage with the trunk first, stopped
+     -
+     -
+     -
+     -
+     - 0 to 5,658 (router), by trial
+     -
 
-The record of each run is the ``.rst`` file of its name. ``estimate_correlation``
+The record of each run is the ``.rst`` file of its name; ``eco_gate_buffers``,
+``eco_fixed_trunk`` and ``eco_first_route_fixed`` are in ``eco_trials.rst``. ``estimate_correlation``
 compares the placement estimate with extraction on the third routed database.
 The RTL column names the commit of the RTL; run ``fourth_route`` ran its flow
 at commit c5518bf. ``signoff.csv`` holds

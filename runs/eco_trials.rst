@@ -42,7 +42,30 @@ the stage routes and set back to ROUTED before it writes the database.
 
 * Pass 1, first detailed route: 0 open nets (76 clock trunk nets open in the
   same route of run ``fourth_route`` and of ``eco_gate_buffers``, each found
-  by the extraction and routed again).
+  by the extraction and routed again). Setup 0.488 ns at slow, hold 0.100 ns
+  at fast after pass 1.
+* Pass 2 rerouted 33 nets; its antenna repair added 5 diodes, and the
+  extraction then found one trunk net open
+  (``clknet_4_3__leaf_clk_trunk_half_0_1_east_south_out_regs``, which drives
+  five leaf buffers). Its wire was destroyed and routed again twice, and it
+  stayed open both times; the run was stopped there. The cause was not
+  established: that net kept its fixed wire through pass 2, and a diode
+  added to it would have needed the wire routed again.
+
+``eco_first_route_fixed``: the trunk fixed for the first route only
+-------------------------------------------------------------------
+
+As ``eco_fixed_trunk``, with the trunk's wires written back as ROUTED right
+after pass 1's first detailed route, by the same wire rewrite that had fixed
+them. The extraction after that route then found all 424 trunk nets open: the
+rewrite, shown to give back the original wire on the routed database, broke
+the wires that the router had written. The run was stopped while it routed
+them again.
+
+The ECO stage of the release therefore keeps the change of
+``eco_gate_buffers`` only, with the extraction's open-net check and the
+routing of each open net again, as in run ``fourth_route``: the cause of the
+opens is known and written down, but no fix served a whole stage.
 * Before the change, a detailed route of the unchanged routed database alone,
   with no repair, no held nets and no incremental global route, gave 187
   markers on Metal4 and Metal5 in its first iteration and left the same 76
