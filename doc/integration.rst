@@ -7,10 +7,12 @@ clock it and time it at the chip. Ports, registers and the handshake are in
 the interface description; the function and the timing of every state change
 are in the specification.
 
-The block is **not signed off**. Every open sign-off item stands in
-``signoff/pending`` with its figure and the run that measured it. The views
-and figures below come from the final database of run ``fourth_route``, the
-release run of commit c5518bf (see ``runs/fourth_route.rst``).
+Release 1.1 of the block is **signed off** (SIGNOFF PASS, and ``signoff run
+--release`` PASS, on run ``fifth_route``). The one open item, the clock trunk
+report, stands in ``signoff/pending`` with its figure. The views and figures
+below come from the final database of run ``fifth_route``, the release run of
+commit 4c787f7 (see ``runs/fifth_route.rst``), unless a paragraph names
+another run.
 
 Placing the block
 -----------------
@@ -82,7 +84,7 @@ force (0.95 early and 1.12 late on cells, 0.95 and 1.05 on nets) and is what
 the shipped slow model holds. The column before it is the model as
 ``write_timing_model`` writes it: that command sets every derate aside, so
 its arcs are nominal and would hide 0.1 to 0.4 ns of setup, hold and
-clock-to-output at the chip. Run ``fourth_route``, written by ``make views``
+clock-to-output at the chip. Run ``fifth_route``, written by ``make views``
 to ``build/flow/views/privet_ec_port_timing.rst`` and copied here:
 
 .. include:: port_timing.rst
@@ -92,7 +94,8 @@ same table (from ``privet_ec_fast_ports.txt``) gives a hold arc of up to
 0.504 ns on the downstream inputs, 0.592 ns on the receive inputs and
 0.011 ns on the register-port inputs, with a mean ``clk_core`` arrival of
 0.796 ns without derates (0.756 ns early and 0.885 ns late with them), all
-with the derates in force unless stated (run ``fourth_route``).
+with the derates in force unless stated (runs ``fourth_route`` and
+``fifth_route`` give the same figures).
 
 When you time the chip with the models, note that:
 
@@ -121,8 +124,8 @@ each port report ``privet_ec_CORNER_ports.txt`` (and
 counted from the clock edge at the block's pin, at the 20 fF load of the
 constraints, with the derates in force in the last column. The smallest
 figures are in the fast corner's report, ``privet_ec_fast_ports.txt``, so
-check output hold at the fast corner with them. In run ``fourth_route`` they
-are:
+check output hold at the fast corner with them. In run ``fifth_route`` (and
+``fourth_route``) they are:
 
 .. list-table::
    :header-rows: 1
@@ -188,8 +191,8 @@ the functional models. At slow the setup arc of ``rst_core_n`` is 3.104 ns
 ``func``), and ``rst_core_n`` gains a falling-edge setup and hold arc. Every
 other arc equals the functional model's within 1 ps at every corner. These
 figures come from the ECO and final stages of commit 54213ef rerun on the
-routed database of run ``fourth_route``. Run ``fourth_route`` itself wrote no
-shift models.
+routed database of run ``fourth_route``; run ``fifth_route`` wrote them with
+its views and gave the same figures.
 
 Port budgets
 ------------
@@ -323,15 +326,16 @@ small pin capacitance.
 What was run
 ------------
 
-On the final database of run ``fourth_route``, ``make views`` wrote and passed
-every view above but the shift models, which came later, and ``make
-views-faults`` saw each check fail on its broken copy. The slow, typical and fast models agree with ``write_timing_model``
+On the final database of run ``fifth_route``, ``make views`` wrote and passed
+every view above, the shift models included, and ``make views-faults`` saw each
+check fail on its broken copy. The slow, typical and fast models agree with ``write_timing_model``
 within 0.1 ps on every check and clock arc and within 4 ps on the output
 tables when the derates are set aside (measured on the final database of run
 ``second_route``, where the view scripts were written), which shows that the
 block session reads each arc as the tool does. The trunk report of the release
-database records 20 of 91 trunk nets with wire below Metal4 beyond the 1 um
-landing, an open item of sign-off.
+database records 238 of 424 trunk nets with wire below Metal4 beyond the 1 um
+landing (up to 72 um), the open item of ``signoff/pending``; every trunk net
+keeps the rule's width and spacing.
 
 The shift models were first written on the final database of the ECO and
 final stages of commit 54213ef, rerun on the routed database of run
@@ -340,7 +344,7 @@ and passed all six models (1,654 values of 574 arcs in each shift model equal
 the block's derated timing), and ``make views-faults`` saw the shift model's
 check fail on a changed arc and on a model of the wrong mode, and the
 port-budget script fail on a missing sign-off report and on an unreadable
-slack. ``make port-budgets`` on the sign-off run of run ``fourth_route`` gave
+slack. ``make port-budgets`` on the sign-off run of run ``fifth_route`` gave
 the port-budget rows of the README.
 
 Not yet run: a chip session that places

@@ -155,6 +155,15 @@ cells only; the six macros add 526,766 um2.
      - 0
      - routing 0; DRC not run
      - 1,098,343 (62,456 cells, fill left out)
+   * - ``fifth_route``
+     - 80e2a3a
+     - final layout, full sign-off and ``--release`` (release 1.1)
+     - 0.492
+     - 0.0
+     - 0.100 (fast)
+     - 0
+     - 0 (sign-off DRC and routing)
+     - 1.0991e6 (sign-off's cell area)
    * - ``eco_gate_buffers``
      - 80e2a3a
      - ECO and final stage by hand on the routed database of ``fourth_route``,
@@ -198,5 +207,5 @@ The record of each run is the ``.rst`` file of its name; ``eco_gate_buffers``,
 ``eco_fixed_trunk`` and ``eco_first_route_fixed`` are in ``eco_trials.rst``. ``estimate_correlation``
 compares the placement estimate with extraction on the third routed database.
 The RTL column names the commit of the RTL; run ``fourth_route`` ran its flow
-at commit c5518bf. ``signoff.csv`` holds
+at commit c5518bf and run ``fifth_route`` at 4c787f7. ``signoff.csv`` holds
 the figures of each full sign-off run, written by ``signoff run --record``.
