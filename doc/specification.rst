@@ -544,12 +544,18 @@ pads of a via stack stretched by up to two 0.48 um tracks to meet a Metal4
 track. The detailed router routes the trunk with the other nets and jogs on
 Metal2 and Metal3 near many trunk pins, which the trunk report fails; the
 trials in runs/trunk_trials.rst did not remove the jogs within the flow, and
-the item stays open. The trunk report
+the item stays open. The trunk routed alone with Metal4 as the lowest layer
+has no jog, and holding it as special wiring, its Metal4 and Metal5 shapes
+grown by the rule's extra 0.21 um of space, while the other nets route in a
+session of their own kept it whole and at the rule's spacing (trial
+``held_trunk``); the flow does not do this yet. The trunk report
 (``scripts/trunk_report.py``) finds every trunk net of both clocks as the
 clock tree stage marks them, from each clock port through buffers, inverters
 and clock gates to every net that drives no register or macro clock pin, and
 lists each with its layers, widths and the smallest space from its shapes on
-Metal4 and Metal5 to any other shape on that layer. It fails a net with a
+Metal4 and Metal5 to any other shape on that layer, the router's
+minimum-area patches included (read from the DEF written from the same
+database, since the database interface gives no reading of them). It fails a net with a
 longer shape below Metal4 (given with its length as routed wire), a wire
 narrower than the rule, a space below the rule's 0.42 um, or a missing rule.
 Skew over every sink, macro

@@ -49,7 +49,7 @@ $(FLOW)/final/$(DESIGN).gds: $(STAMPS)/final.sha $(FLOW)/eco/$(DESIGN).odb
 	mkdir -p $(LOGS) $(FLOW)/final
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log | grep -E $(BACKEND_SHOW)
 
-$(FLOW)/final/$(DESIGN).odb: $(FLOW)/final/$(DESIGN).gds
+$(FLOW)/final/$(DESIGN).odb $(FLOW)/final/$(DESIGN).def: $(FLOW)/final/$(DESIGN).gds
 
 # Hand-off views
 include flow/views.mk

@@ -67,9 +67,9 @@ $(VIEWS)/$(DESIGN)_%.spef: $(FINAL)/$(DESIGN)_slow.spef
 # Trunk report
 # A trunk net off its layers is recorded in the report and judged by make checks, so only a
 # report that could not be written stops the views.
-$(VIEWS)/$(DESIGN)_trunk.txt: $(FINAL)/$(DESIGN).odb $(STAMPS)/views_checks.sha
+$(VIEWS)/$(DESIGN)_trunk.txt: $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).def $(STAMPS)/views_checks.sha
 	mkdir -p $(LOGS) $(VIEWS)
-	openroad -python -exit -no_splash scripts/trunk_report.py --odb $(FINAL)/$(DESIGN).odb --clock-ports clk_core,clk_reg \
+	openroad -python -exit -no_splash scripts/trunk_report.py --odb $(FINAL)/$(DESIGN).odb --def $(FINAL)/$(DESIGN).def --clock-ports clk_core,clk_reg \
 	  --report $@.new > $(LOGS)/views_trunk.log 2>&1 || true
 	grep -E "^(PASS|FAIL) trunk_report: [0-9]+ (trunk nets on|of [0-9]+ trunk nets)" $(LOGS)/views_trunk.log
 	(cat $@.new; echo; grep -E "^(trunk_report: .*: |PASS|FAIL)" $(LOGS)/views_trunk.log) > $@

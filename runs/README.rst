@@ -202,9 +202,21 @@ cells only; the six macros add 526,766 um2.
      -
      - 0 to 5,658 (router), by trial
      -
+   * - ``held_trunk``
+     - 8b5219f
+     - route stage of ``fifth_route``'s clock tree database: trunk routed
+       alone, other nets routed with the trunk held as special wiring, no
+       antenna rounds
+     -
+     -
+     -
+     - 0
+     - 0 (router); sign-off routing 6 of 6, antenna 51 nets
+     -
 
 The record of each run is the ``.rst`` file of its name; ``eco_gate_buffers``,
-``eco_fixed_trunk`` and ``eco_first_route_fixed`` are in ``eco_trials.rst``. ``estimate_correlation``
+``eco_fixed_trunk`` and ``eco_first_route_fixed`` are in ``eco_trials.rst``, and
+``held_trunk`` in ``trunk_trials.rst``. ``estimate_correlation``
 compares the placement estimate with extraction on the third routed database.
 The RTL column names the commit of the RTL; run ``fourth_route`` ran its flow
 at commit c5518bf and run ``fifth_route`` at 4c787f7. ``signoff.csv`` holds

@@ -42,6 +42,12 @@ The trunk report judged each result.
      - 0 after three iterations
      - 0 on layers; 2 not routed, whose names hold brackets and were left out
        of the trial's net selection
+   * - ``held_trunk``
+     - the trunk nets alone with Metal4 as the lowest layer, then every other
+       net in a session of its own, read from a DEF in which the routed trunk
+       is held as special wiring, and the trunk's wiring put back
+     - 0 (trunk), 0 (other nets)
+     - 0 of 424; sign-off's routing check 6 of 6 on the spliced layout
 
 The first trial shows that the runs do not come from the signals crowding the
 pins: routed alone, the clock nets jog as much. The detailed router takes the
@@ -60,12 +66,72 @@ net routed round the fixed trunk in the same session. That second detailed
 route was about ten times slower than the route of run ``fourth_route``: 10%
 of its first iteration took 11 min 41 s, against 3 min 16 s for the whole
 first iteration of run ``fourth_route`` (with two other jobs on the machine,
-which slowed it at most about twice). It was stopped, the route stage went
-back to routing the trunk with the signals, and the trunk item stays open. Not
-tried: routing the trunk in a session of its own and reading its fixed wires
-into the route stage's session, which might avoid the slow second route.
+which slowed it at most about twice). It was stopped, and the route stage went
+back to routing the trunk with the signals.
 
-How the trials were run: ``runs/trunk_trials/clock_alone.tcl`` routes the
+``held_trunk``: the trunk held as special wiring
+------------------------------------------------
+
+The fourth trial routed the trunk and the other nets in separate sessions, so
+that the router never reads the trunk's wires of rule ``clock_trunk`` back as
+its own: the ECO stage showed that it reads them at the default width
+(``eco_trials.rst``). It ran on the clock tree database of run ``fifth_route``
+(release 1.1) with ``flow/route.tcl`` of commit 8b5219f, at 8 threads, by
+``runs/trunk_trials/held_trunk/run.sh``:
+
+1. The route stage up to its detailed route (global route, repairs, diodes,
+   fill), saved as the pre-route database.
+2. The 424 trunk nets alone, Metal4 and Metal5 only, with every other net's
+   global routing guides cleared: 182 s, 0 markers after three iterations.
+   The first attempt of this step left the other nets' guides, which the
+   global route of step 1 had stored in the database; the router then took
+   all 576,389 guides and routed every net on Metal4 and Metal5, 20% of its
+   first iteration in 25 minutes, and was stopped.
+3. Each trunk net made special: every segment, via and minimum-area patch of
+   its wire a special shape, those on Metal4 and Metal5 grown by 0.21 um (the
+   rule's 0.42 um space less the layer's 0.21 um), so that other nets, held to
+   the layer's spacing from the grown shapes, keep the rule's spacing from
+   the real ones; 17,765 shapes and 4,752 patches; written as DEF. The DEF
+   reader refused the soft, partial placement blockages of the floorplan, so
+   the scratch DEF leaves them out; they do not matter to routing.
+4. Every other net in a new session from that DEF, with the constraints read
+   so that the global router takes the 1,604 clock nets as clock nets: global
+   route 40 s, detailed route 0 markers after five iterations, 669 s in all,
+   against about 18 minutes for the detailed route of run ``fifth_route``. A
+   first start without the constraints, whose global route took no net as a
+   clock net, was stopped after its global route.
+5. The trunk's regular wiring, with its rule, put back in place of the special
+   wiring (``splice.py``) and the result read as a database.
+
+On that layout the trunk report passes: 424 of 424 trunk nets, no wire off
+Metal4 and Metal5 beyond the landings, smallest space 0.42 um. Sign-off's
+routing check (``signoff run --only routing,antenna``) passes 6 of 6 items.
+Its antenna check finds 51 nets over the ratio, all signal nets: the trial
+stops before the antenna repair and second route that the route stage runs
+after its first detailed route (8 nets at that point in run ``fifth_route``).
+A first pass of the trial held the trunk without its minimum-area patches,
+which the odb path iterator leaves out; the signal route then ran into them
+(18 Metal3 shorts and 78 spacing markers in sign-off's routing check), and
+the trial was run again with the patches read from the trunk's DEF.
+
+The trial was not taken into the flow. The route stage would need the other
+nets' wiring read back into its own database, and its antenna rounds routed the
+same way; the ECO stage's first detailed route would still reroute trunk nets
+(76 of them in run ``fourth_route``), unless its routes too ran in a session
+with every unchanged net held. None of that was built or timed here, and no
+extraction or timing was run on the trial's layout.
+
+The trunk report itself had the same blind spot as the first pass of the
+trial: it read wires through the odb path iterator and so left out every
+minimum-area patch, on trunk nets and on their neighbours. It now reads the
+patches from the DEF written from the same database
+(``build/flow/final/privet_ec.def``) and counts them for spacing, and
+``make fault-trunk-patch`` shows it failing on a signal net's patch 0.30 um
+from a trunk wire. Run again on the final layout of run ``fifth_route`` with
+its 119,634 patches, it gives the same verdict as before: 238 of 424 nets, all
+on layers, none on spacing, smallest space 0.44 um.
+
+How the first three trials were run: ``runs/trunk_trials/clock_alone.tcl`` routes the
 clock nets of a clock tree database alone (``metal4_floor`` is the same script
 with the trunk nets selected and ``set_routing_layers -signal Metal4-Metal5``
 before the detailed route); ``runs/trunk_trials/pin_holes.py`` adds the

@@ -2,6 +2,7 @@
 
 CHECK_FINAL ?= $(FLOW)/final
 CHECK_ODB ?= $(CHECK_FINAL)/privet_ec.odb
+CHECK_DEF ?= $(CHECK_FINAL)/privet_ec.def
 CHECK_FLOORPLAN_ODB ?= $(FLOW)/1_floorplan.odb
 CHECK_GDS ?= $(CHECK_FINAL)/privet_ec.gds
 CHECK_NETLIST ?= $(CHECK_FINAL)/privet_ec.v
@@ -27,7 +28,7 @@ OPENROAD_PYTHON = $(OPENROAD_EXE) -python -exit -no_splash
 EXPECT_FAILURE = sh scripts/expect_failure.sh
 
 .PHONY: checks check-clocks check-trunk check-utilization check-derate check-topmetal2 ir-sources scan-flush
-.PHONY: faults fault-clocks fault-trunk fault-trunk-spacing fault-utilization fault-derate fault-topmetal2 fault-ir-sources fault-scan-flush
+.PHONY: faults fault-clocks fault-trunk fault-trunk-spacing fault-trunk-patch fault-utilization fault-derate fault-topmetal2 fault-ir-sources fault-scan-flush
 
 checks: check-clocks check-trunk check-utilization check-derate check-topmetal2 ir-sources scan-flush four-state
 
@@ -36,7 +37,7 @@ check-clocks:
 	  $(OPENROAD_TCL) scripts/clock_tree_check.tcl
 
 check-trunk:
-	$(OPENROAD_PYTHON) scripts/trunk_report.py --odb $(CHECK_ODB) --clock-ports $(CHECK_CLOCK_PORTS) \
+	$(OPENROAD_PYTHON) scripts/trunk_report.py --odb $(CHECK_ODB) --def $(CHECK_DEF) --clock-ports $(CHECK_CLOCK_PORTS) \
 	  --report $(CHECK_DIR)/trunk_report.txt
 
 check-utilization:
@@ -56,7 +57,7 @@ ir-sources:
 scan-flush:
 	python3 scripts/scan_flush.py --netlist $(CHECK_NETLIST) --top $(CHECK_TOP) --work $(CHECK_DIR)/scan_flush $(CHECK_SCAN_ARGS)
 
-faults: fault-clocks fault-trunk fault-trunk-spacing fault-utilization fault-derate fault-topmetal2 fault-ir-sources fault-scan-flush \
+faults: fault-clocks fault-trunk fault-trunk-spacing fault-trunk-patch fault-utilization fault-derate fault-topmetal2 fault-ir-sources fault-scan-flush \
         four-state-fault
 
 fault-clocks:
@@ -68,14 +69,22 @@ fault-clocks:
 fault-trunk:
 	ODB=$(CHECK_ODB) FAULT_ODB=$(FAULT_DIR)/trunk/lower_layer.odb CLOCK_PORT=$(CHECK_CLOCK_PORT) $(OPENROAD_TCL) tests/faults/trunk_lower_layer.tcl
 	$(EXPECT_FAILURE) fault-trunk "$(CHECK_CLOCK_PORT): rule none, not clock_trunk; routed wire of 20.00 um off" $(FAULT_DIR)/trunk/check.log \
-	  $(OPENROAD_PYTHON) scripts/trunk_report.py --odb $(FAULT_DIR)/trunk/lower_layer.odb --clock-ports $(CHECK_CLOCK_PORTS) \
+	  $(OPENROAD_PYTHON) scripts/trunk_report.py --odb $(FAULT_DIR)/trunk/lower_layer.odb --def $(CHECK_DEF) --clock-ports $(CHECK_CLOCK_PORTS) \
 	  --report $(FAULT_DIR)/trunk/trunk_report.txt
 
 fault-trunk-spacing:
 	ODB=$(CHECK_ODB) FAULT_ODB=$(FAULT_DIR)/trunk_spacing/neighbour.odb CLOCK_PORT=$(CHECK_CLOCK_PORT) $(OPENROAD_TCL) tests/faults/trunk_neighbour.tcl
 	$(EXPECT_FAILURE) fault-trunk-spacing "$(CHECK_CLOCK_PORT): .*space 0.30 um on Metal4 to net trunk_neighbour" $(FAULT_DIR)/trunk_spacing/check.log \
-	  $(OPENROAD_PYTHON) scripts/trunk_report.py --odb $(FAULT_DIR)/trunk_spacing/neighbour.odb --clock-ports $(CHECK_CLOCK_PORTS) \
+	  $(OPENROAD_PYTHON) scripts/trunk_report.py --odb $(FAULT_DIR)/trunk_spacing/neighbour.odb --def $(CHECK_DEF) --clock-ports $(CHECK_CLOCK_PORTS) \
 	  --report $(FAULT_DIR)/trunk_spacing/trunk_report.txt
+
+fault-trunk-patch:
+	mkdir -p $(FAULT_DIR)/trunk_patch
+	$(OPENROAD_PYTHON) tests/faults/trunk_patch.py --odb $(CHECK_ODB) --def $(CHECK_DEF) --clock-port $(CHECK_CLOCK_PORT) \
+	  --out $(FAULT_DIR)/trunk_patch/patch.def
+	$(EXPECT_FAILURE) fault-trunk-patch "$(CHECK_CLOCK_PORT): .*space 0.30 um on Metal4 to net " $(FAULT_DIR)/trunk_patch/check.log \
+	  $(OPENROAD_PYTHON) scripts/trunk_report.py --odb $(CHECK_ODB) --def $(FAULT_DIR)/trunk_patch/patch.def --clock-ports $(CHECK_CLOCK_PORTS) \
+	  --report $(FAULT_DIR)/trunk_patch/trunk_report.txt
 
 fault-utilization:
 	ODB=$(CHECK_FLOORPLAN_ODB) FAULT_ODB=$(FAULT_DIR)/utilization/wide_die.odb $(OPENROAD_TCL) tests/faults/utilization_wide_die.tcl

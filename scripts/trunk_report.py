@@ -17,6 +17,12 @@ import odb
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", default="build/flow/final/privet_ec.odb")
+parser.add_argument(
+    "--def",
+    dest="def_file",
+    default="build/flow/final/privet_ec.def",
+    help="DEF written from the same database, read for the router's minimum-area patches",
+)
 parser.add_argument("--clock-ports", default="clk_core,clk_reg", help="comma-separated clock ports, each the root of a tree")
 parser.add_argument("--rule", default="clock_trunk", help="non-default rule of the trunk nets")
 parser.add_argument("--layers", default="Metal4,Metal5", help="layers that may carry routed trunk wire")
@@ -136,6 +142,46 @@ for port_name in ports:
 if not trunk:
     fail("no trunk net found")
 
+# Read the router's minimum-area patches from the DEF
+# A patch is a RECT in a net's wiring, relative to a point of it. The odb interface walks a
+# wire's segments and vias but leaves its patches out, and gives no reading of them, so they
+# come from the DEF written from the same database. A patch counts as a shape of its net for
+# spacing on both sides: a trunk patch too near another shape, or another net's patch too near
+# the trunk.
+if not os.path.isfile(arguments.def_file):
+    fail(f"missing DEF {arguments.def_file}")
+patch_pattern = re.compile(r"(\w+) (?:TAPER )?\( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
+patches = {}
+patch_count = 0
+in_nets = False
+current = None
+with open(arguments.def_file) as def_text:
+    for line in def_text:
+        if not in_nets:
+            in_nets = line.startswith("NETS ")
+            continue
+        if line.startswith("END NETS"):
+            break
+        start = re.match(r"^\s*- (\S+)", line)
+        if start:
+            current = start.group(1)
+            continue
+        if "RECT" not in line:
+            continue
+        found = patch_pattern.findall(line)
+        if current is None or len(found) != line.count("RECT"):
+            fail(f"unparsed patch line in {arguments.def_file}: {line.strip()}")
+        for layer, x, y, dx0, dy0, dx1, dy1 in found:
+            x, y = int(x), int(y)
+            patches.setdefault(current, []).append((layer, x + int(dx0), y + int(dy0), x + int(dx1), y + int(dy1)))
+            patch_count += 1
+if not in_nets:
+    fail(f"no NETS section in {arguments.def_file}")
+unknown = [name for name in patches if block.findNet(name) is None]
+if unknown:
+    fail(f"{len(unknown)} nets with patches in {arguments.def_file} are not in {arguments.odb}, such as {unknown[0]}")
+print(f"trunk_report: {patch_count} minimum-area patches on {len(patches)} nets read from {arguments.def_file}")
+
 # Expand each via into its metal
 via_metal = {}
 
@@ -200,6 +246,7 @@ for net in block.getNets():
     wire = net.getWire()
     if wire is not None:
         segments, vias = wire_shapes(wire)
+        vias = vias + patches.get(net.getName(), [])
         if net.getId() in trunk_ids:
             trunk_shapes[net.getId()] = (segments, vias)
         for layer, x0, y0, x1, y1 in segments + vias:
