@@ -483,7 +483,10 @@ unchanged routed database of run ``fourth_route`` (187 markers in its first
 iteration, 76 trunk nets open). The stage therefore extracts after each route
 and routes again every net that it finds open, until none is. Fixing the
 trunk's wires kept them whole in the first route but did not serve the whole
-stage (``runs/eco_trials.rst``), so the flow does not fix them.
+stage (``runs/eco_trials.rst``), so the flow does not fix them. Routing the
+changed nets in a session of their own, with the trunk and every unchanged
+net held as special wiring, left every trunk wire as the route stage drew it
+(trial ``held_eco``); the flow does not do this yet.
 
 The ECO stage on the routed database repairs slew and capacitance with a 30%
 margin and hold with 0.10 ns at slow and fast. A hold repair made on nets that

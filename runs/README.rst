@@ -202,6 +202,16 @@ cells only; the six macros add 526,766 um2.
      -
      - 0 to 5,658 (router), by trial
      -
+   * - ``held_eco``
+     - 4c787f7
+     - ECO routes of ``fifth_route`` again, with the trunk and every
+       unchanged net held as special wiring, four rounds, no antenna repair
+     -
+     -
+     -
+     -
+     - 0 (router); sign-off routing 6 of 6, antenna 35 nets
+     -
    * - ``held_trunk``
      - 8b5219f
      - route stage of ``fifth_route``'s clock tree database: trunk routed
@@ -215,7 +225,7 @@ cells only; the six macros add 526,766 um2.
      -
 
 The record of each run is the ``.rst`` file of its name; ``eco_gate_buffers``,
-``eco_fixed_trunk`` and ``eco_first_route_fixed`` are in ``eco_trials.rst``, and
+``eco_fixed_trunk``, ``eco_first_route_fixed`` and ``held_eco`` are in ``eco_trials.rst``, and
 ``held_trunk`` in ``trunk_trials.rst``. ``estimate_correlation``
 compares the placement estimate with extraction on the third routed database.
 The RTL column names the commit of the RTL; run ``fourth_route`` ran its flow

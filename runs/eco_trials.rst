@@ -66,6 +66,7 @@ The ECO stage of the release therefore keeps the change of
 ``eco_gate_buffers`` only, with the extraction's open-net check and the
 routing of each open net again, as in run ``fourth_route``: the cause of the
 opens is known and written down, but no fix served a whole stage.
+
 * Before the change, a detailed route of the unchanged routed database alone,
   with no repair, no held nets and no incremental global route, gave 187
   markers on Metal4 and Metal5 in its first iteration and left the same 76
@@ -73,3 +74,73 @@ opens is known and written down, but no fix served a whole stage.
   only the via stacks over its two pins and a new 23 um piece between them.
   Fixing the wires of all 1,604 clock nets instead left 8 Metal2 shorts beside
   leaf clock pins that the router never cleared.
+
+``held_eco``: the ECO's routes with every other net held
+--------------------------------------------------------
+
+The trunk trial ``held_trunk`` (``trunk_trials.rst``) routed the other nets in
+a session of its own from a DEF in which the trunk was held as special
+wiring. This trial did the same for the ECO's routes, holding the trunk and
+every net that the ECO had not changed, so that the router never rewrites a
+trunk wire. It ran on the route and ECO databases of run ``fifth_route``
+(release 1.1), by ``runs/eco_trials/held_eco/run.sh`` at 8 threads, outside
+``make``; excerpts are in ``runs/eco_trials/held_eco/excerpts.txt``.
+
+1. ``changed.py`` compared each net's DEF entry, connections and wiring,
+   between the routed and the ECO database: 1,094 of 62,912 nets differ or
+   are new. 423 of them are trunk nets, whose pins the ECO does not touch: its
+   detailed routes rewrote their wiring, 76 of them after an open.
+2. ``base.py`` took the ECO's DEF with the route stage's wiring put back on
+   all 424 trunk nets.
+3. ``hold_all.tcl`` removed the wires of the 671 other changed nets and made
+   every other routed net special, each segment, via and minimum-area patch a
+   special shape, the trunk's Metal4 and Metal5 shapes grown as in
+   ``held_trunk``: 61,863 nets, 897,772 shapes and 117,691 patches, in 29 s.
+4. ``route_held.tcl`` routed the nets without wires in a new session from that
+   DEF. The router cannot move a held neighbour, so markers between a routed
+   net and a held one stay; ``widen.py`` then added the held nets that the
+   markers name to the nets to route, and the round ran again. A first
+   start with no iteration limit stayed at 48 to 51 markers after 17
+   iterations and was stopped; the rounds below stop the router after 8, 10,
+   16 and 16 iterations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets routed
+     - Markers left
+     - Time
+   * - 1
+     - 671
+     - 75 (52 spacing, 23 shorts, each between a routed and a held net or
+       an SRAM)
+     - 296 s
+   * - 2
+     - 727
+     - 6
+     - 423 s
+   * - 3
+     - 732
+     - 1
+     - 302 s
+   * - 4
+     - 733
+     - 0
+     - 327 s
+
+The 733 nets' wiring put into the base DEF (``splice.py``) gave a layout on
+which sign-off's routing check passes 6 of 6 items, with no open or short,
+and the trunk report gives 233 of 424 nets failing on layers, the route
+stage's own trunk, against 238 after the ECO of run ``fifth_route``. No trunk
+net was routed again. Sign-off's antenna check finds 35 nets over the ratio,
+since the trial ran no antenna repair; the ECO's own rounds would. No
+extraction or timing ran on it.
+
+The trial shows a way to an ECO that never opens a trunk net, with four
+rounds of five to seven minutes each, but it was not taken into the flow: the
+ECO session would have to read the routed wiring back into its own database
+between passes (``read_def -incremental``, tried on the routed database of
+``fifth_route``, updated pins and components but read no wiring), and the
+rounds would have to run in each pass and in its antenna repair. Neither was
+built here.
