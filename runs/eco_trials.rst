@@ -141,6 +141,7 @@ The trial shows a way to an ECO that never opens a trunk net, with four
 rounds of five to seven minutes each, but it was not taken into the flow: the
 ECO session would have to read the routed wiring back into its own database
 between passes (``read_def -incremental``, tried on the routed database of
-``fifth_route``, updated pins and components but read no wiring), and the
-rounds would have to run in each pass and in its antenna repair. Neither was
-built here.
+``fifth_route``, updated pins and components but read no wiring; the trial
+tool of ``trunk_trials.rst``, "Reading wiring back", does it and was tested
+alone), and the rounds would have to run in each pass and in its antenna
+repair, which was not built.

@@ -121,6 +121,25 @@ same way; the ECO stage's first detailed route would still reroute trunk nets
 with every unchanged net held. None of that was built or timed here, and no
 extraction or timing was run on the trial's layout.
 
+Reading wiring back
+-------------------
+
+Both ``held_trunk`` and ``held_eco`` (``eco_trials.rst``) end with a DEF, not
+with the stage's database: ``read_def -incremental`` updates pins and
+components but reads no wiring (tried on the routed database of
+``fifth_route``), and the odb interface has no reader for a net's wiring. The
+trial tool ``runs/trunk_trials/import/import_wiring.tcl`` fills that gap: it
+parses chosen nets' wiring from a DEF's NETS section and writes each wire
+with the wire encoder as the DEF reader does (a path per ROUTED or NEW
+statement, under the net's rule unless TAPER; points with extensions, vias,
+RECT patches), and stops on anything else. Its test
+(``runs/trunk_trials/import/run.sh``) took the wires off all 424 trunk nets
+and 2,000 signal nets of the routed database of ``fifth_route``, read them
+back from that database's DEF in 2 to 3 s, and wrote a DEF whose NETS entries equal
+the original's for all 62,763 nets; from a copy of the DEF with one trunk
+coordinate moved by 0.48 um, the comparison found the one changed net
+(``clk_core``). The route and ECO stages do not use it yet.
+
 The trunk report itself had the same blind spot as the first pass of the
 trial: it read wires through the odb path iterator and so left out every
 minimum-area patch, on trunk nets and on their neighbours. It now reads the
