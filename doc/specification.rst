@@ -486,7 +486,9 @@ trunk's wires kept them whole in the first route but did not serve the whole
 stage (``runs/eco_trials.rst``), so the flow does not fix them. Routing the
 changed nets in a session of their own, with the trunk and every unchanged
 net held as special wiring, left every trunk wire as the route stage drew it
-(trial ``held_eco``); the flow does not do this yet.
+(trial ``held_eco``); the flow does not do this yet. In the release run
+the nets routed again changed the trunk's length by at most 14.5 um a net
+(``runs/eco_trials.rst``).
 
 The ECO stage on the routed database repairs slew and capacitance with a 30%
 margin and hold with 0.10 ns at slow and fast. A hold repair made on nets that

@@ -67,6 +67,19 @@ The ECO stage of the release therefore keeps the change of
 routing of each open net again, as in run ``fourth_route``: the cause of the
 opens is known and written down, but no fix served a whole stage.
 
+What the repair after the fact did to the trunk in the release run
+``fifth_route``, from the route and final databases
+(``runs/eco_trials/trunk_lengths.py``, output in
+``runs/eco_trials/trunk_lengths_fifth_route.txt``): 84 of the 424 trunk nets
+changed length, from -5.5 um to +14.5 um each (at most +7.6%, on
+``clknet_4_4__leaf_clk_gated_0_0_1_out``), 75,915 um in all before and
+75,935 um after. Sign-off's routing check found no short or open on the
+final layout, the clock check passed (0.146 ns slew, 0.307 ns skew, 2.16 ns
+insertion at slow), and the trunk report's failing nets rose from 233 on the
+routed database, all on layers (one of them, ``net25676``, also with a
+signal wire 0.28 um from its Metal4 via landing, which the ECO's routes
+moved), to 238, all on layers.
+
 * Before the change, a detailed route of the unchanged routed database alone,
   with no repair, no held nets and no incremental global route, gave 187
   markers on Metal4 and Metal5 in its first iteration and left the same 76
