@@ -11,6 +11,9 @@ LOGS := $(FLOW)/logs
 export THREADS := 8
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 export TMPDIR := /tmp
+# Held routing (flow/held.tcl): HELD_ROUTE=1 routes the trunk alone and every other net with
+# the routed nets held, in the route and ECO stages; 0, the default, routes as release 1.1 did
+export HELD_ROUTE ?= 0
 
 RTL := $(shell cat rtl/files.f)
 FLOW_COMMON := flow/config.tcl flow/common.tcl

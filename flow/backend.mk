@@ -19,8 +19,17 @@ picture: $(FLOW)/images/layout.png
 
 # Content stamps of each stage's scripts, so that a checkout laid anew reruns only a stage
 # whose scripts changed
-$(foreach step,cts route extract final views,$(eval $(call stamp,$(step),flow/$(step).tcl $(FLOW_COMMON) $(SDC))))
-$(eval $(call stamp,eco,flow/eco.tcl flow/eco_check.tcl scripts/clock_tree_check.tcl $(FLOW_COMMON) $(SDC)))
+HELD_FILES := flow/held.tcl flow/held_trunk.tcl flow/held_hold.tcl flow/held_route.tcl $(STAMPS)/held_mode
+$(foreach step,cts extract final views,$(eval $(call stamp,$(step),flow/$(step).tcl $(FLOW_COMMON) $(SDC))))
+$(eval $(call stamp,route,flow/route.tcl $(HELD_FILES) $(FLOW_COMMON) $(SDC)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_check.tcl scripts/clock_tree_check.tcl $(HELD_FILES) $(FLOW_COMMON) $(SDC)))
+
+# The routing mode counts as a source of the route and ECO stages
+$(STAMPS)/route.sha $(STAMPS)/eco.sha: $(STAMPS)/held_mode
+$(STAMPS)/held_mode: FORCE
+	@mkdir -p $(STAMPS)
+	@echo "HELD_ROUTE=$(HELD_ROUTE)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Clock tree: trunk, H-tree, leaf trees, timing repair
 $(FLOW)/cts/$(DESIGN).odb: $(STAMPS)/cts.sha $(FLOW)/9_placed.odb

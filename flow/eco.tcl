@@ -36,6 +36,12 @@ set antenna_rounds 3
 set open_rounds 4
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 set slew_buffer_cell sg13g2_buf_8
+set held_routing [expr {[info exists ::env(HELD_ROUTE)] && $::env(HELD_ROUTE) eq "1"}]
+if {$held_routing} {
+    source flow/held.tcl
+    set held_dir $out_dir/held
+    file mkdir $held_dir
+}
 
 # Count the slew and capacitance violations at one corner
 proc violations {check corner} {
@@ -258,15 +264,27 @@ proc open_nets {} {
 # on the unchanged routed database of run fourth_route (187 markers in its first iteration,
 # 76 trunk nets open). Fixing the trunk's wires avoided it but did not serve the whole stage
 # (runs/eco_trials.rst), so this loop routes those nets again.
+# With HELD_ROUTE=1 the nets without wires route in a session of their own with every other
+# net held (flow/held.tcl), so that no trunk wire is read back or routed again.
 proc route_changes {pass} {
     for {set attempt 1} {1} {incr attempt} {
-        detailed_route -output_drc $::out_dir/drc.rpt -verbose 1
+        if {$::held_routing} {
+            close [open $::out_dir/drc.rpt w]
+            held_route {} eco_${pass}_$attempt
+        } else {
+            detailed_route -output_drc $::out_dir/drc.rpt -verbose 1
+        }
         for {set round 0} {$round < $::antenna_rounds && [check_antennas]} {incr round} {
             remove_fillers
+            set pins_before [expr {$::held_routing ? [held_pin_counts] : {}}]
             repair_antennas $::diode_cell -iterations 5 -ratio_margin 10 -allow_congestion
             filler_placement $::fill_cells
             global_connect
-            detailed_route -output_drc $::out_dir/drc.rpt -verbose 1
+            if {$::held_routing} {
+                held_route [held_changed_nets $pins_before] eco_${pass}_${attempt}_antenna_$round
+            } else {
+                detailed_route -output_drc $::out_dir/drc.rpt -verbose 1
+            }
         }
         remove_fillers
         filler_placement $::fill_cells

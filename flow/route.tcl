@@ -66,16 +66,33 @@ global_connect
 check_placement
 
 # Route in detail
+# With HELD_ROUTE=1 the trunk is routed alone on Metal4 and Metal5 and every other net in a
+# session of its own with the trunk held (flow/held.tcl); otherwise all nets route together.
 write_guides $out_dir/$design.guide
-detailed_route -output_drc $out_dir/drc.rpt -output_maze $out_dir/maze.log -verbose 1
+set held_routing [expr {[info exists ::env(HELD_ROUTE)] && $::env(HELD_ROUTE) eq "1"}]
+if {$held_routing} {
+    source flow/held.tcl
+    set held_dir $out_dir/held
+    file mkdir $held_dir
+    close [open $out_dir/drc.rpt w]
+    held_route_trunk
+    held_route {} signals
+} else {
+    detailed_route -output_drc $out_dir/drc.rpt -output_maze $out_dir/maze.log -verbose 1
+}
 
 # Repeat antenna repair until clean
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
     remove_fillers
+    set pins_before [expr {$held_routing ? [held_pin_counts] : {}}]
     repair_antennas $diode_cell -iterations 5 -ratio_margin 10
     filler_placement $fill_cells
     global_connect
-    detailed_route -output_drc $out_dir/drc.rpt -output_maze $out_dir/maze.log -verbose 1
+    if {$held_routing} {
+        held_route [held_changed_nets $pins_before] antenna_$round
+    } else {
+        detailed_route -output_drc $out_dir/drc.rpt -output_maze $out_dir/maze.log -verbose 1
+    }
 }
 check_antennas -report_file $out_dir/antenna.rpt
 
