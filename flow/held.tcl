@@ -224,6 +224,11 @@ proc held_route {names label} {
         }
         set added 0
         foreach {-> name} [regexp -all -inline {net:(\S+)} $report] {
+            # A supply net is never released; the net routed beside it moves instead
+            set net [[ord::get_db_block] findNet $name]
+            if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
             if {[dict exists $trunk $name]} {
                 fail "held routing: $label: a marker names the trunk net $name, see $::held_dir/${label}_drc_$round.rpt"
             }
