@@ -486,7 +486,7 @@ trunk's wires kept them whole in the first route but did not serve the whole
 stage (``runs/eco_trials.rst``), so the flow does not fix them. Routing the
 changed nets in a session of their own, with the trunk and every unchanged
 net held as special wiring, left every trunk wire as the route stage drew it
-(trial ``held_eco``); the flow does not do this yet. In the release run
+(trial ``held_eco``), which the ECO stage does when ``HELD_ROUTE=1``. In the release run
 the nets routed again changed the trunk's length by at most 14.5 um a net
 (``runs/eco_trials.rst``).
 
@@ -553,7 +553,10 @@ the item stays open. The trunk routed alone with Metal4 as the lowest layer
 has no jog, and holding it as special wiring, its Metal4 and Metal5 shapes
 grown by the rule's extra 0.21 um of space, while the other nets route in a
 session of their own kept it whole and at the rule's spacing (trial
-``held_trunk``); the flow does not do this yet. The trunk report
+``held_trunk``). The flow does this when ``HELD_ROUTE=1`` (``flow/held.tcl``),
+in the route stage and in the ECO stage's routes; the default is still the
+shared route, since the one run with held routing, ``sixth_route``, left
+slew misses and has not passed sign-off. The trunk report
 (``scripts/trunk_report.py``) finds every trunk net of both clocks as the
 clock tree stage marks them, from each clock port through buffers, inverters
 and clock gates to every net that drives no register or macro clock pin, and

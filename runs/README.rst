@@ -202,8 +202,19 @@ cells only; the six macros add 526,766 um2.
      -
      - 0 to 5,658 (router), by trial
      -
+   * - ``sixth_route``
+     - 80e2a3a
+     - route, ECO and final stages with ``HELD_ROUTE=1`` from
+       ``fifth_route``'s clock tree; sign-off checks routing, antenna,
+       slack, electrical, clocks, LVS
+     - 0.458
+     - 0.0
+     - 0.101 (fast)
+     - 0
+     - sign-off routing 6 of 6; 9 slew pins at slow
+     -
    * - ``held_eco``
-     - 4c787f7
+     - 80e2a3a
      - ECO routes of ``fifth_route`` again, with the trunk and every
        unchanged net held as special wiring, four rounds, no antenna repair
      -
@@ -213,7 +224,7 @@ cells only; the six macros add 526,766 um2.
      - 0 (router); sign-off routing 6 of 6, antenna 35 nets
      -
    * - ``held_trunk``
-     - 8b5219f
+     - 80e2a3a
      - route stage of ``fifth_route``'s clock tree database: trunk routed
        alone, other nets routed with the trunk held as special wiring, no
        antenna rounds
