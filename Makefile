@@ -12,8 +12,8 @@ export THREADS := 8
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 export TMPDIR := /tmp
 # Held routing (flow/held.tcl): HELD_ROUTE=1 routes the trunk alone and every other net with
-# the routed nets held, in the route and ECO stages; 0, the default, routes as release 1.1 did
-export HELD_ROUTE ?= 0
+# the routed nets held, in the route and ECO stages, and is the default; 0 routes as release 1.1 did
+export HELD_ROUTE ?= 1
 
 RTL := $(shell cat rtl/files.f)
 FLOW_COMMON := flow/config.tcl flow/common.tcl

@@ -24,6 +24,14 @@ foreach corner $corners {
 # passes repair setup by sizing only. Hold is repaired to a margin at slow and fast that
 # covers the gap between this session and one session a corner on the final extraction.
 set passes 2
+# Passes beyond these run only while the extracted wires leave a slew or capacitance miss,
+# and the stage fails if one is left after them. A repair can make a net that only the next
+# extraction judges: in run sixth_route the second pass split a long net with a fanout
+# buffer, because the first pass's antenna repair had put five diodes on it (ten loads
+# against the fanout limit of eight); the new net was read without wire (EST-0027), was
+# routed round an SRAM over 1,256 um, as long as the net it came from, and ended at 1.10 ns
+# with no pass left to repair it.
+set extra_passes 2
 set setup_margin 0.02
 set setup_reach 1.5
 set hold_margin 0.10
@@ -378,15 +386,22 @@ foreach {layer adjustment} $layer_adjustment {
 use_repair_cells
 
 set extracted 0
-for {set pass 1} {$pass <= $passes} {incr pass} {
+for {set pass 1} {$pass <= $passes + $extra_passes} {incr pass} {
 
     # Decide what to repair
     # A setup miss beyond the ECO's reach is left to the RTL or the placement, so that the
-    # stage still hands on a routed database.
+    # stage still hands on a routed database. A pass beyond the planned ones runs only for a
+    # slew or capacitance miss.
     set setup_slack [sta::worst_slack -max]
     set repair_setup [expr {$setup_slack < 0 && $setup_slack >= -$setup_reach}]
     set repair_hold [expr {[sta::worst_slack -min] < $hold_margin}]
     set repair_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+    if {$pass > $passes && !$repair_electrical} {
+        break
+    }
+    if {$pass > $passes} {
+        puts "eco: pass $pass, beyond the planned $passes, for [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
+    }
     if {$setup_slack < -$setup_reach} {
         puts [format "eco: pass %d, setup misses by %.3f ns, beyond the reach of %.3f ns" $pass [expr {-$setup_slack}] $setup_reach]
     }
@@ -510,6 +525,13 @@ if {!$extracted} {
     if {[dict size $open]} {
         fail "[dict size $open] nets open in the routed database: [lrange [dict keys $open] 0 19]"
     }
+}
+
+# End only with no slew or capacitance miss on the extracted wires
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
+if {$slew_misses + $capacitance_misses > 0} {
+    fail "$slew_misses slew and $capacitance_misses capacitance misses left after [expr {$pass - 1}] passes"
 }
 
 # Name the clock nets whose routing changed

@@ -88,6 +88,9 @@ foreach row $rows {
     if {$partial} {
         lappend failures "$corner/$mode: $partial drivers with open loads"
     }
+    if {$slew || $cap} {
+        lappend failures "$corner/$mode: $slew slew and $cap capacitance misses"
+    }
 }
 
 # Compare hold at fast with the repair session's figure
@@ -123,4 +126,4 @@ if {$status || ![llength $verdict] || [string match FAIL* [lindex $verdict 0]]} 
 if {[llength $failures]} {
     fail "eco check: [join $failures {; }]"
 }
-puts "eco check: every corner and mode timed, no open net, clock check passed"
+puts "eco check: every corner and mode timed, no open net, no slew or capacitance miss, clock check passed"
