@@ -7,12 +7,14 @@ clock it and time it at the chip. Ports, registers and the handshake are in
 the interface description; the function and the timing of every state change
 are in the specification.
 
-Release 1.1 of the block is **signed off** (SIGNOFF PASS, and ``signoff run
---release`` PASS, on run ``fifth_route``). The one open item, the clock trunk
-report, stands in ``signoff/pending`` with its figure. The views and figures
-below come from the final database of run ``fifth_route``, the release run of
-commit 4c787f7 (see ``runs/fifth_route.rst``), unless a paragraph names
-another run.
+Release 1.1 of the block is **not signed off**. The sign-off command passed on
+it (SIGNOFF PASS, and ``signoff run --release`` PASS, on run
+``fifth_route``), but the project's trunk report failed 238 of 424 trunk
+nets, which keep Metal2 or Metal3 runs below Metal4 beyond the pin landing.
+That target stands open in ``signoff/pending`` with its figure. The views and
+figures below come from the final database of run ``fifth_route``, the
+release run of commit 4c787f7 (see ``runs/fifth_route.rst``), unless a
+paragraph names another run.
 
 Placing the block
 -----------------

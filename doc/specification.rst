@@ -576,3 +576,58 @@ The grid has Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
 straps, with Metal5 straps across every macro to reach its Metal4 supply pins.
 Static IR drop, fed where the chip's TopMetal2 straps (every 100 um) cross the
 block's TopMetal1 straps, stays within 3% on each rail.
+
+Limits of the checks
+--------------------
+
+* Three mutants of sign-off's draw survive its bench. Mutant 12 holds the
+  clock gates' test enable at ``scan_en`` alone, without ``test_mode``. It is
+  a scan capture fault that sign-off's RTL bench cannot see, because that
+  bench checks only the ports and the RTL ties ``scan_out``: in test mode with
+  ``scan_en`` low, the lane registers follow the lane's own enable and miss a
+  capture edge while no pass is in flight. The lane gate capture test
+  (``tests/cases/lane_gate``, ``make lane-gate-capture``) loads the lane
+  registers in test mode and checks that every one takes its D value at a
+  capture edge with ``scan_en`` low, and it fails on this mutant (``make
+  lane-gate-capture-fault``). Mutant 28 removes the reset of the history's
+  square digits and is proved equivalent by SBY k-induction
+  (``tests/cases/square_digits``, ``make formal-square-digits``): a history
+  whose digit bits lose their reset, for any choice of those bits, matches
+  the RTL at every output and register after a reset, since the captured
+  history word is held at zero during the reset and its digits load as zero;
+  ``make formal-square-digits-fault`` shows the check fail on digits that keep
+  their value through the reset. Mutant
+  99 inverts the load condition of the correlator's event subband and is
+  proved equivalent by SBY (``tests/cases/event_subband``, ``make
+  formal-event-subband``).
+* The SBY proofs read the RTL with ``read_slang``, which leaves a wire marked
+  ``anyseq`` undriven; ``prep`` then ties it to one constant and folds
+  comparisons of it before SBY frees it. Each proof script therefore runs
+  ``setundef -undriven -anyseq`` straight after reading, which gives the
+  stand-ins' read data free values (a probe asserting two reads equal passed
+  without it and fails with it). The verdicts of the correlator and event
+  subband proofs did not change, since none of their properties observes the
+  read data.
+* Sign-off compares the netlist with the RTL only with ``scan_en`` and
+  ``test_mode`` at 0; the scan paths are covered by the project's scan flush,
+  which shifts a pattern through every chain but does not test capture.
+  Capture is tested at RTL for the lane registers only, by the lane gate
+  capture test.
+* Sign-off's DRC does not check density, and LVS treats the kit's SRAMs as
+  black boxes. Its crossings check judges structure only; pulse widths and
+  data stability are left to the bench (run ``register_resets``).
+* The IR-drop figure holds only for the chip strap positions stated in the
+  integration notes.
+* Up to release 1.1 the trunk report read wires through the odb path
+  iterator, which leaves out the router's minimum-area patches, so a patch
+  beside a trunk wire went unmeasured. It now reads the patches from the DEF
+  written from the same database and counts them for spacing, on trunk nets
+  and their neighbours; ``make fault-trunk-patch`` shows it failing on a
+  signal net's patch 0.30 um from a trunk wire. It does not judge patches for
+  layer or width, since they are the router's minimum-area fill at vias, not
+  routed wire.
+* ``extract_parasitics`` takes the router's minimum-area patches off the wires
+  of the session that runs it, without a warning, and neither the router's own
+  check in that session nor the ECO's end check sees it; only sign-off's
+  routing and DRC checks do. Every extraction of the flow therefore runs in a
+  session that writes no database.

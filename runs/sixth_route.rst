@@ -15,8 +15,7 @@ ran with 71cd9fd. The machine also ran local CI during the ECO, which slowed
 it.
 
 This is not a release: ``make signoff`` did not run, and sign-off ran only the
-checks listed below. Release 1.1 (run ``fifth_route``) stays the signed-off
-layout.
+checks listed below. Release 1.1 (run ``fifth_route``) stays the release.
 
 Route stage
 -----------
@@ -134,16 +133,73 @@ the same layout beside it. The release run's DRC took 75 minutes, and this
 one had not finished when the run was recorded, so this layout has no DRC
 result.
 
+Cause of the slew misses
+------------------------
+
+All 9 pins lie on one net, ``net26540``, which the ECO's second pass made. The
+net it came from, ``net22018``, runs from a placement buffer above history
+bank 0 (``place22018``, at 579, 714) to two placement buffers below it
+(``place22017`` and ``place22015``, at y 431 and 457), so it must go round
+the macro (702.8 x 137.0 um, from x 189 to 892). Read by
+``runs/sixth_route/slew/run.sh`` (timing at slow from each stage's SPEF,
+lengths from each stage's DEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, run
+     - Driver
+     - Loads
+     - Routed length (Metal2, 3, 4, 5), um
+     - Worst slew, ns
+   * - route, ``fifth_route``
+     - ``place22018`` buf_2
+     - 5
+     - 1,248.5 (64, 233, 339, 612), round the west end of the strip
+     - 0.916
+   * - route, ``sixth_route``
+     - ``place22018`` buf_2
+     - 5
+     - 1,222.2 (87, 44, 332, 759), through the middle gap, beside the trunk
+     - 0.871
+   * - ECO, ``fifth_route``
+     - ``place22018`` buf_4
+     - 5
+     - 1,254.7 (62, 235, 345, 613)
+     - 0.527
+   * - ECO, ``sixth_route``
+     - ``fanout26550`` buf_2, behind ``place22018`` buf_4
+     - 8 (4 of them diodes)
+     - 1,255.6 (239, 831, 121, 65)
+     - 1.102
+
+Held routing did not lengthen the net: at the route stage it was 26 um
+shorter than in ``fifth_route`` and its slew lower. The ECO's first pass
+sized ``place22018`` up to buf_4 in both runs, as the route stage's slew
+(0.871 ns) was over the repair's 0.63 ns, and routed its net again. In
+``sixth_route`` that route had every other net held, and the pass's antenna
+rounds then put five diodes on the net (``ANTENNA_169`` to ``ANTENNA_172``
+in the first round, ``ANTENNA_225`` in the second; the pass added 70 diodes
+in all, against 33 in ``fifth_route``). With 10 loads against the cells'
+fanout limit of 8, the second pass's ``repair_design`` found a fanout
+violation (one of the 5 it reported) and split the net: a new sg13g2_buf_2,
+``fanout26550``, beside the driver took the four far loads and four diodes.
+The new net had no wire yet and was judged by the wire load model
+(``EST-0027``), so neither ``repair_design`` nor the ECO's own slew repair saw
+it as slow. It was routed through the middle gap, where the trunk runs, on
+Metal2 and Metal3 in short pieces (1,070 um of its 1,256), and ended at
+1.10 ns with no pass left. Its driver and its first four loads read 0.94 to
+0.95 ns, the other five pins 1.10 ns.
+
+The ECO now runs up to two passes beyond its planned two while the extracted
+wires leave a slew or capacitance miss, and the stage fails if one is left,
+as does its one-session-a-corner check (commit 9b1c24d). A further pass sees
+``net26540`` on its own wire and sizes ``fanout26550`` up. The fanout
+repair on diodes is the tool's: the diodes count as loads under the cells'
+limit, and the flow does not override it.
+
 What is left
 ------------
 
-The ECO's two passes leave 9 pins over the slew limit at slow, where run
-``fifth_route`` left none. Six of them, at 1.10 ns, lie on one net: the
-inputs of two placement buffers (``place22015``, ``place22017``) and of four
-antenna diodes (``ANTENNA_169`` to ``ANTENNA_172``); the other three are
-0.94 to 0.95 ns (``fanout26550/X``, ``_53873_/B2``, ``_53904_/B_N``). The
-stage repairs slew before it routes, so a net that its own routing or
-antenna rounds lengthen is judged only by the next pass, and pass 2 was the
-last. Why these nets came out longer under held routing was not
-established. The release flow stays at ``HELD_ROUTE=0`` until a run with
-held routing passes ``make signoff``.
+Sign-off's DRC did not finish on this layout, and ``make signoff`` did not
+run with held routing before the release run of 1.2.
