@@ -474,21 +474,22 @@ gates each drove about 760 um of Metal4 and Metal5 round a history bank to a
 wire buffer 230 um away (0.40 ns estimated, 1.16 ns extracted), because the
 route stage split their nets with that buffer on the straight line.
 
-The ECO stage holds the clock network out of its repairs. Its first detailed
-route reads the wires of the trunk's rule back from the database at the
-default width, finds spacing markers that the route stage left none of,
-routes parts of those nets again and writes each back without the pieces
-outside the part it routed, with no marker left: it did so even on the
-unchanged routed database of run ``fourth_route`` (187 markers in its first
-iteration, 76 trunk nets open). The stage therefore extracts after each route
-and routes again every net that it finds open, until none is. Fixing the
-trunk's wires kept them whole in the first route but did not serve the whole
-stage (``runs/eco_trials.rst``), so the flow does not fix them. Routing the
-changed nets in a session of their own, with the trunk and every unchanged
-net held as special wiring, left every trunk wire as the route stage drew it
-(trial ``held_eco``), which the ECO stage does when ``HELD_ROUTE=1``. In the release run
-the nets routed again changed the trunk's length by at most 14.5 um a net
-(``runs/eco_trials.rst``).
+The ECO stage holds the clock network out of its repairs. It routes the nets
+that it changed with the trunk and every other net held (above), so no trunk
+wire is read back or routed again. In the shared route of release 1.1 its
+first detailed route read the trunk's wires back at the default width, found
+spacing markers that the route stage left none of, and routed parts of those
+nets again without the pieces outside each part (76 trunk nets open in run
+``fifth_route``). The stage still extracts after each route and routes again
+every net that it finds open, until none is.
+
+A repair can make a net that only the next extraction judges. The stage runs
+two passes, and up to two more while the extracted wires leave a slew or
+capacitance miss, and it fails if one is left after them. In run
+``sixth_route`` the first pass's antenna rounds put five diodes on a long net,
+the second pass's fanout repair split it with an sg13g2_buf_2 that the wire
+load model judged fast, and the new net ended 1.10 ns at slow with no pass
+left (``runs/sixth_route.rst``).
 
 The ECO stage on the routed database repairs slew and capacitance with a 30%
 margin and hold with 0.10 ns at slow and fast. A hold repair made on nets that
@@ -546,17 +547,29 @@ width and spacing and are routed on Metal4 and Metal5. The clock pins stand on
 Metal4. Only the via stacks and landing shapes at cell pins lie below Metal4. A
 landing may run up to 1 um from the pin, which covers the Metal2 and Metal3
 pads of a via stack stretched by up to two 0.48 um tracks to meet a Metal4
-track. The detailed router routes the trunk with the other nets and jogs on
-Metal2 and Metal3 near many trunk pins, which the trunk report fails; the
-trials in runs/trunk_trials.rst did not remove the jogs within the flow, and
-the item stays open. The trunk routed alone with Metal4 as the lowest layer
-has no jog, and holding it as special wiring, its Metal4 and Metal5 shapes
-grown by the rule's extra 0.21 um of space, while the other nets route in a
-session of their own kept it whole and at the rule's spacing (trial
-``held_trunk``). The flow does this when ``HELD_ROUTE=1`` (``flow/held.tcl``),
-in the route stage and in the ECO stage's routes; the default is still the
-shared route, since the one run with held routing, ``sixth_route``, left
-slew misses and has not passed sign-off. The trunk report
+track. The trunk is routed by itself. The route stage routes the trunk's nets alone
+on Metal4 and Metal5, in a session of their own with every other net's global
+route cleared, and reads their wiring back into its database. It then writes
+a copy in which the trunk is special wiring, its Metal4 and Metal5 shapes
+grown by the rule's extra 0.21 um of space, and routes every other net from
+that copy in a second session. Markers between a routed net and a held one
+name the held net, which is released into the next round. The trunk is never
+released. The antenna rounds and the ECO's routes work the same way, with
+every net that they do not route held, and the wiring of each session is read
+back into the stage's database (``flow/held.tcl``). When the trunk shared one
+route with the signals, the detailed router jogged on Metal2 and Metal3 at
+many trunk pins (238 of 424 trunk nets in release 1.1), and the ECO's first
+route opened trunk nets that it read back at the default width ("Synthesis
+and estimates"). The trials that led here are in
+``runs/trunk_trials.rst`` and ``runs/eco_trials.rst``.
+
+The held copies leave out the six placement blockages, the soft partial
+keep-outs on the macros' pin sides, because the DEF reader refuses a
+blockage that is both soft and partial. No routing session places a cell and
+the block has no routing blockage, so no route needs them. The stage's own
+database keeps them for the ECO's placement. ``HELD_ROUTE=0`` gives the
+shared route of release 1.1.
+The trunk report
 (``scripts/trunk_report.py``) finds every trunk net of both clocks as the
 clock tree stage marks them, from each clock port through buffers, inverters
 and clock gates to every net that drives no register or macro clock pin, and
