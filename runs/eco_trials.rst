@@ -1,10 +1,12 @@
 ECO trials
 ==========
 
-Two runs of the ECO stage on the routed database of run ``fourth_route``
-(commit c5518bf), each from a copy of that database and its route-stage
-parasitics, at 8 threads, outside ``make``. They judged the two changes to
-the ECO stage ahead of the release run of 1.1.
+Runs of the ECO stage outside ``make``, each from a copy of a routed database
+and its route-stage parasitics, at 8 threads. The first two, on the routed
+database of run ``fourth_route`` (commit c5518bf), judged two changes to the
+ECO stage ahead of the release run of 1.1. ``held_eco`` tried the ECO's
+routes with every other net held, and ``eco_extra_pass`` judged the extra
+slew passes ahead of the release run of 1.2.
 
 ``eco_gate_buffers``: slew
 --------------------------
@@ -158,3 +160,38 @@ between passes (``read_def -incremental``, tried on the routed database of
 tool of ``trunk_trials.rst``, "Reading wiring back", does it and was tested
 alone), and the rounds would have to run in each pass and in its antenna
 repair, which was not built.
+
+``eco_extra_pass``: a pass for the slew misses left
+-----------------------------------------------------
+
+The ECO of commit 9b1c24d (held routing, up to two passes beyond the planned
+two while a slew or capacitance miss is left) on the routed database and
+parasitics of run ``sixth_route``, at 8 threads, beside the early stages of
+the release run of 1.2. Its first two passes repeated those of
+``sixth_route`` exactly (438 and 41 nets routed, 27 and then 9 slew misses at
+slow). The third pass ran for the 9 misses: ``repair_design`` found 16 pins
+over its 30% margin and resized 2 cells, among them ``fanout26550`` from
+sg13g2_buf_2 to sg13g2_buf_4, and 4 nets were routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net ``net26540``
+     - Driver
+     - Routed length (Metal2, 3, 4, 5), um
+     - Worst slew at slow, ns
+   * - ``sixth_route``
+     - sg13g2_buf_2
+     - 1,255.6 (239, 831, 121, 65)
+     - 1.102
+   * - ``eco_extra_pass``
+     - sg13g2_buf_4
+     - 1,215.9 (230, 644, 97, 245)
+     - 0.667
+
+The stage's own check found no slew or capacitance miss and no open net at any
+corner and mode, with setup 0.458 ns at slow and hold 0.269, 0.172 and
+0.101 ns at slow, typical and fast, and the clock check passed (0.146 ns
+slew, 0.307 ns skew, 2.17 ns insertion). The trunk report on its final
+layout passed 424 of 424 (smallest space 0.42 um). Stage time 3,575 s, with
+the release run beside it.
