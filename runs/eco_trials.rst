@@ -193,5 +193,6 @@ The stage's own check found no slew or capacitance miss and no open net at any
 corner and mode, with setup 0.458 ns at slow and hold 0.269, 0.172 and
 0.101 ns at slow, typical and fast, and the clock check passed (0.146 ns
 slew, 0.307 ns skew, 2.17 ns insertion). The trunk report on its final
-layout passed 424 of 424 (smallest space 0.42 um). Stage time 3,575 s, with
-the release run beside it.
+layout passed 424 of 424 (smallest space 0.42 um). ``signoff run --only
+electrical,routing,antenna`` on that layout passed all three (19 of 19, 6 of 6,
+1 of 1). Stage time 3,575 s, with the release run beside it.
