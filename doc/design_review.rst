@@ -5,8 +5,8 @@ The design review of the plan found DR-1 to DR-9, each shown on a concrete
 case. A second reading of the plan and the requirements added three cases
 (SR-1 to SR-3), and the review of the staged register read after RTL freeze
 added SR-4. Each row gives the failing case, its severity, the fix, and
-the test or run that covers it, with the state after run ``fourth_route``
-where a layout run decides it.
+the test or run that covers it, with the state after run ``seventh_route``
+(release 1.2) where a layout run decides it.
 
 .. list-table::
    :header-rows: 1
@@ -51,17 +51,17 @@ where a layout run decides it.
      - A 0.35 ns SRAM clock advance with 0.3 ns of flop spread exceeds the 0.6 ns skew.
      - minor
      - No planned advance. SRAM input hold is met with delay cells, one or more at each SRAM input pin, placed before any other hold repair.
-     - skew and insertion script over every sink (after clock tree synthesis). ``fourth_route``: 229 delay cells at SRAM pins after the tree, 45 at global route and 57 in the ECO; SRAM hold met at every corner (sign-off slack); skew 0.307 ns at slow on the final layout (met)
+     - skew and insertion script over every sink (after clock tree synthesis). ``seventh_route``: 229 delay cells at SRAM pins after the tree, 45 at global route and 55 in the ECO; SRAM hold met at every corner (sign-off slack); skew 0.307 ns at slow on the final layout (met)
    * - DR-8
      - A literal "Metal4 and Metal5 only" fails on every trunk net, whose cell pins are on Metal1.
      - minor
      - The rule holds for routed wire. The trunk report lists via stacks and landing shapes below Metal4 per net.
-     - trunk report on the final layout. ``fourth_route``: the clock pins on Metal4 removed the jog at the ``clk_core`` port; 20 of 91 trunk nets keep Metal2 or Metal3 jogs of 1.44 to 8.64 um at buffer pins beyond the 1 um landing, listed in ``runs/fourth_route.rst`` (open)
+     - trunk report on the final layout. ``seventh_route``: the trunk routed alone on Metal4 and Metal5 and held while the other nets route; 424 of 424 trunk nets with no run below Metal4 beyond the 1 um landing, smallest space 0.42 um (met). With one shared route, release 1.1 left 238 of 424 with Metal2 or Metal3 runs of up to 72 um
    * - DR-9
      - The stock tree builder over 2 mm gives more than 3.5 ns of insertion against 2.7 ns.
      - minor
      - A hand-built buf_16 trunk to the die centre and an H-tree, with the builder for the leaves.
-     - skew and insertion script (after clock tree synthesis). ``fourth_route``: insertion 2.159 ns at slow on the final layout (met)
+     - skew and insertion script (after clock tree synthesis). ``seventh_route``: insertion 2.17 ns at slow on the final layout (met)
    * - SR-1
      - A reset of ``clk_reg`` alone, through the ANDed handshake reset, clears the core's write enable asynchronously inside the setup window of 16 register flip-flops, so a write can land in part. A reset of ``clk_core`` alone drops ``reg_ack`` at any phase of ``clk_reg``.
      - serious
@@ -76,7 +76,7 @@ where a layout run decides it.
      - The only listed aging check shows that the SDC holds the 1.12 derate, not that the routed paths meet it. A path that misses by 0.3 ns aged shows positive slack at 1.05.
      - serious
      - A script of ``make signoff`` times setup on the extracted layout at slow with 1.12 on cells and 1.05 on nets, confirms the derates are in force, and fails on negative slack.
-     - ``scripts/derate_check.tcl`` in ``make signoff``. ``fourth_route``: derates confirmed in force, macros included; setup 0.491 ns at slow in ``func`` and 5.685 ns in ``shift`` (met)
+     - ``scripts/derate_check.tcl`` in ``make signoff``. ``seventh_route``: derates confirmed in force, macros included; setup 0.458 ns at slow in ``func`` and 5.666 ns in ``shift`` (met)
    * - SR-4
      - The register read selected across the die in its commit cycle, from the power estimator's bypass registers into the held read data, and missed setup by 1.16 ns at slow (``second_route``). The change registers the selection at C + 2 and C + 3, so a read returns the value after edge C + 1, and ``POWER[s]`` the stored power, which is new at d + 5. Worked through: each read is one register's value at one edge. A write commits at the edge that raises its acknowledge, and no later transfer is captured before the core sees that request fall, so no acknowledged write is missed. A core reset before C + 4 ends the transfer without a commit, and the stage registers need no reset because every commit takes them three edges after its own capture. Test mode does not change them, and the held read data and its crossing into ``clk_reg`` are as before. The interface description gives a wrong reason for the write order (a requester that drives the sample ports does see core edges), and its register table still gives ``POWER[s]`` as P[s], one edge newer than a read returns.
      - serious (the setup miss), minor (the interface text)

@@ -7,14 +7,12 @@ clock it and time it at the chip. Ports, registers and the handshake are in
 the interface description; the function and the timing of every state change
 are in the specification.
 
-Release 1.1 of the block is **not signed off**. The sign-off command passed on
-it (SIGNOFF PASS, and ``signoff run --release`` PASS, on run
-``fifth_route``), but the project's trunk report failed 238 of 424 trunk
-nets, which keep Metal2 or Metal3 runs below Metal4 beyond the pin landing.
-That target stands open in ``signoff/pending`` with its figure. The views and
-figures below come from the final database of run ``fifth_route``, the
-release run of commit 4c787f7 (see ``runs/fifth_route.rst``), unless a
-paragraph names another run.
+Release 1.2 of the block passed ``make signoff`` on commit 9b1c24d (run
+``seventh_route``): SIGNOFF PASS at every level, with every project check,
+the trunk report included, passing. The views and figures below come from
+the final database of that run (see ``runs/seventh_route.rst``), unless a
+paragraph names another run. Release 1.1 passed the sign-off command but
+failed the trunk report, and is not signed off.
 
 Placing the block
 -----------------
@@ -86,18 +84,18 @@ force (0.95 early and 1.12 late on cells, 0.95 and 1.05 on nets) and is what
 the shipped slow model holds. The column before it is the model as
 ``write_timing_model`` writes it: that command sets every derate aside, so
 its arcs are nominal and would hide 0.1 to 0.4 ns of setup, hold and
-clock-to-output at the chip. Run ``fifth_route``, written by ``make views``
+clock-to-output at the chip. Run ``seventh_route``, written by ``make views``
 to ``build/flow/views/privet_ec_port_timing.rst`` and copied here:
 
 .. include:: port_timing.rst
 
 The scan rows are timed with the functional constraints. At the fast corner the
 same table (from ``privet_ec_fast_ports.txt``) gives a hold arc of up to
-0.504 ns on the downstream inputs, 0.592 ns on the receive inputs and
-0.011 ns on the register-port inputs, with a mean ``clk_core`` arrival of
-0.796 ns without derates (0.756 ns early and 0.885 ns late with them), all
-with the derates in force unless stated (runs ``fourth_route`` and
-``fifth_route`` give the same figures).
+0.517 ns on the downstream inputs, 0.606 ns on the receive inputs and
+0.010 ns on the register-port inputs, with a mean ``clk_core`` arrival of
+0.803 ns without derates (0.762 ns early and 0.892 ns late with them), all
+with the derates in force unless stated (run ``seventh_route``; release 1.1
+gave 0.504, 0.592, 0.011 and 0.796 ns).
 
 When you time the chip with the models, note that:
 
@@ -126,8 +124,8 @@ each port report ``privet_ec_CORNER_ports.txt`` (and
 counted from the clock edge at the block's pin, at the 20 fF load of the
 constraints, with the derates in force in the last column. The smallest
 figures are in the fast corner's report, ``privet_ec_fast_ports.txt``, so
-check output hold at the fast corner with them. In run ``fifth_route`` (and
-``fourth_route``) they are:
+check output hold at the fast corner with them. In run ``seventh_route`` they
+are:
 
 .. list-table::
    :header-rows: 1
@@ -138,24 +136,24 @@ check output hold at the fast corner with them. In run ``fifth_route`` (and
      - Latest, as in ``privet_ec_fast.lib`` (ns)
    * - dithered out (``ds_out_*``)
      - ``clk_core``
-     - 0.956
-     - 1.268
+     - 0.959
+     - 1.267
    * - cancelled out (``ec_out_*``)
      - ``clk_core``
-     - 0.946
-     - 1.350
+     - 0.947
+     - 1.401
    * - register port out (``reg_ack``, ``reg_rdata``)
      - ``clk_reg``
-     - 0.389 (``reg_rdata[3]`` falling)
-     - 0.659
+     - 0.385 (``reg_rdata[3]`` falling)
+     - 0.611
    * - ``scan_out[0:7]``
      - ``clk_core``
-     - 1.006
-     - 1.343
+     - 1.004
+     - 1.374
    * - ``scan_out[8]``
      - ``clk_reg``
-     - 0.462
-     - 0.584
+     - 0.441
+     - 0.552
 
 Each release run writes these figures anew, so take them from that run's
 ``privet_ec_fast_ports.txt``. The shift reports give the same minimum within
@@ -188,13 +186,11 @@ pin, so the model holds no period.
 
 In shift the reset synchronizers are bypassed, so the reset ports meet their
 registers without the synchronizer stages. That is the only difference from
-the functional models. At slow the setup arc of ``rst_core_n`` is 3.104 ns
-(-0.473 ns in ``func``) and that of ``rst_reg_n`` 2.640 ns (0.683 ns in
-``func``), and ``rst_core_n`` gains a falling-edge setup and hold arc. Every
-other arc equals the functional model's within 1 ps at every corner. These
-figures come from the ECO and final stages of commit 54213ef rerun on the
-routed database of run ``fourth_route``; run ``fifth_route`` wrote them with
-its views and gave the same figures.
+the functional models. At slow the setup arc of ``rst_core_n`` is 3.156 ns
+(-0.473 ns in ``func``) and that of ``rst_reg_n`` 2.696 ns (0.686 ns in
+``func``), and ``rst_core_n`` gains setup and hold arcs for its falling
+edge. Every other arc equals the functional model's within 1 ps at every
+corner (run ``seventh_route``).
 
 Port budgets
 ------------
@@ -321,23 +317,23 @@ into ``build/flow/views``, checks each one and fails on a broken view.
      - all
      - the table above, compared with ``doc/pin_map.rst``
 
-The logic netlist leaves out the 150 antenna diodes, whose input pins the SPEF
+The logic netlist leaves out the 231 antenna diodes, whose input pins the SPEF
 still names, so a timer reading both warns about them and leaves out their
 small pin capacitance.
 
 What was run
 ------------
 
-On the final database of run ``fifth_route``, ``make views`` wrote and passed
+On the final database of run ``seventh_route``, ``make views`` wrote and passed
 every view above, the shift models included, and ``make views-faults`` saw each
 check fail on its broken copy. The slow, typical and fast models agree with ``write_timing_model``
 within 0.1 ps on every check and clock arc and within 4 ps on the output
 tables when the derates are set aside (measured on the final database of run
 ``second_route``, where the view scripts were written), which shows that the
 block session reads each arc as the tool does. The trunk report of the release
-database records 238 of 424 trunk nets with wire below Metal4 beyond the 1 um
-landing (up to 72 um), the open item of ``signoff/pending``; every trunk net
-keeps the rule's width and spacing.
+database passes 424 of 424 trunk nets: none has wire below Metal4 beyond the
+1 um landing, and the smallest space is the rule's 0.42 um (release 1.1 had 238
+of 424 with such wire).
 
 The shift models were first written on the final database of the ECO and
 final stages of commit 54213ef, rerun on the routed database of run
@@ -346,7 +342,7 @@ and passed all six models (1,654 values of 574 arcs in each shift model equal
 the block's derated timing), and ``make views-faults`` saw the shift model's
 check fail on a changed arc and on a model of the wrong mode, and the
 port-budget script fail on a missing sign-off report and on an unreadable
-slack. ``make port-budgets`` on the sign-off run of run ``fifth_route`` gave
+slack. ``make port-budgets`` on the sign-off run of run ``seventh_route`` gave
 the port-budget rows of the README.
 
 Not yet run: a chip session that places

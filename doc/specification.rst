@@ -568,7 +568,9 @@ keep-outs on the macros' pin sides, because the DEF reader refuses a
 blockage that is both soft and partial. No routing session places a cell and
 the block has no routing blockage, so no route needs them. The stage's own
 database keeps them for the ECO's placement. ``HELD_ROUTE=0`` gives the
-shared route of release 1.1.
+shared route of release 1.1. In release 1.2 (run ``seventh_route``) the
+trunk report passes 424 of 424 trunk nets, with no run below Metal4 beyond
+the landing and the smallest space at the rule's 0.42 um.
 The trunk report
 (``scripts/trunk_report.py``) finds every trunk net of both clocks as the
 clock tree stage marks them, from each clock port through buffers, inverters

@@ -235,10 +235,32 @@ cells only; the six macros add 526,766 um2.
      - 0 (router); sign-off routing 6 of 6, antenna 51 nets
      -
 
+   * - ``eco_extra_pass``
+     - 80e2a3a
+     - ECO of 9b1c24d on ``sixth_route``'s routed database, final stage;
+       sign-off electrical, routing, antenna
+     - 0.458
+     - 0.0
+     - 0.101 (fast)
+     - 0
+     - sign-off routing 6 of 6; electrical 19 of 19
+     -
+   * - ``seventh_route``
+     - 80e2a3a
+     - final layout, full sign-off and ``--release`` (release 1.2), held
+       routing
+     - 0.458
+     - 0.0
+     - 0.101 (fast)
+     - 0
+     - 0 (sign-off DRC and routing)
+     - 1.0999e6 (sign-off's cell area)
+
 The record of each run is the ``.rst`` file of its name; ``eco_gate_buffers``,
-``eco_fixed_trunk``, ``eco_first_route_fixed`` and ``held_eco`` are in ``eco_trials.rst``, and
+``eco_fixed_trunk``, ``eco_first_route_fixed``, ``held_eco`` and ``eco_extra_pass`` are in ``eco_trials.rst``, and
 ``held_trunk`` in ``trunk_trials.rst``. ``estimate_correlation``
 compares the placement estimate with extraction on the third routed database.
 The RTL column names the commit of the RTL; run ``fourth_route`` ran its flow
-at commit c5518bf and run ``fifth_route`` at 4c787f7. ``signoff.csv`` holds
+at commit c5518bf, run ``fifth_route`` at 4c787f7 and run ``seventh_route``
+at 9b1c24d. ``signoff.csv`` holds
 the figures of each full sign-off run, written by ``signoff run --record``.

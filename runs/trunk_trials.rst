@@ -156,3 +156,7 @@ with the trunk nets selected and ``set_routing_layers -signal Metal4-Metal5``
 before the detailed route); ``runs/trunk_trials/pin_holes.py`` adds the
 obstructions of ``pin_holes`` to a database on which ``pin_access`` has run.
 The trunk report is ``scripts/trunk_report.py``.
+
+Held routing became the flow's default at commit 9b1c24d. Its first release
+run, ``seventh_route`` (release 1.2), passed the trunk report 424 of 424 and
+``make signoff``.
