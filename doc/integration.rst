@@ -7,9 +7,10 @@ clock it and time it at the chip. Ports, registers and the handshake are in
 the interface description; the function and the timing of every state change
 are in the specification.
 
-Release 1.2 of the block passed ``make signoff`` on commit 9b1c24d (run
-``seventh_route``): SIGNOFF PASS at every level, with every project check,
-the trunk report included, passing. The views and figures below come from
+Release 1.2 of the block is **signed off**: ``make signoff`` on commit 9b1c24d
+(run ``seventh_route``) gave SIGNOFF PASS at every level with every project
+check passing, the trunk report included, and ``signoff run --release`` gave
+SIGNOFF PASS. The views and figures below come from
 the final database of that run (see ``runs/seventh_route.rst``), unless a
 paragraph names another run. Release 1.1 passed the sign-off command but
 failed the trunk report, and is not signed off.

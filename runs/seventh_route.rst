@@ -112,7 +112,7 @@ ran on the same build, in a folder of its own.
 Verdicts::
 
     make signoff:  SIGNOFF PASS privet_ec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    --release:     not ended when this was written
+    --release:     SIGNOFF PASS privet_ec: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1
@@ -186,6 +186,11 @@ The worst data slew was read by ``runs/seventh_route/worst_slew.tcl`` (an
 STA session on the final database and its slow parasitics, every pin), not
 by sign-off, whose electrical report lists only violators and the worst
 slack.
+
+The ``--release`` run's ``record`` check compared its figures with
+``signoff.csv`` as the full run had written it (22 of 22). Its DRC passed 3 of
+3 in 1,173 s without the kit's extra rules, which sign-off leaves out of a
+release of over 10,000 cells; the full run's DRC ran them and passed.
 
 Not checked here: density, which sign-off's DRC does not check, and the
 inside of the SRAMs in DRC and LVS (the kit's black boxes).
