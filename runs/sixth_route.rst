@@ -142,7 +142,8 @@ bank 0 (``place22018``, at 579, 714) to two placement buffers below it
 (``place22017`` and ``place22015``, at y 431 and 457), so it must go round
 the macro (702.8 x 137.0 um, from x 189 to 892). Read by
 ``runs/sixth_route/slew/run.sh`` (timing at slow from each stage's SPEF,
-lengths from each stage's DEF):
+lengths from each stage's DEF; its output is ``runs/sixth_route/slew/report.txt``,
+from which the wire capacitance lines below are taken):
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +175,15 @@ lengths from each stage's DEF):
      - 1.102
 
 Held routing did not lengthen the net: at the route stage it was 26 um
-shorter than in ``fifth_route`` and its slew lower. The ECO's first pass
+shorter than in ``fifth_route`` and its slew lower::
+
+    fifth_route, route stage:  Net net22018  Wire capacitance: 0.258
+    sixth_route, route stage:  Net net22018  Wire capacitance: 0.249
+    sixth_route, ECO:          Net net26540  Wire capacitance: 0.286
+                               fanout26550/X output sg13g2_buf_2 slew 0.943
+                               place22017/A input sg13g2_buf_2 slew 1.102
+
+The ECO's first pass
 sized ``place22018`` up to buf_4 in both runs, as the route stage's slew
 (0.871 ns) was over the repair's 0.63 ns, and routed its net again. In
 ``sixth_route`` that route had every other net held, and the pass's antenna
