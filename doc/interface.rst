@@ -97,6 +97,23 @@ no pass. Its output is ``4 r``, the receive sample scaled to 14 bits, 14
 cycles later as usual. It updates no tap and no integrator, and sets
 ``RX_REPEAT``.
 
+A receive sample is full scale when it is accepted with I or Q at -2048 or
++2047, the limits to which the analysis filter bank saturates on overload.
+Such a sample cannot be trusted to adapt the filter, so its pass runs with a
+step size of 0. Its cancelled sample leaves 14 cycles later with the usual
+value, every tap of the subband is written back unchanged, and its correlator
+update is dropped: no integrator changes, nothing is queued, and no skip is
+counted or flagged, whether the queue is full or not. The subband's due flag
+still toggles as if the update had been taken, so the subband keeps its
+update phase, no other subband's update is displaced, and the window, which
+still holds 2^WIN updates, closes one update (two samples of the subband)
+later. A full-scale repeat is a repeat like any other. Every accepted
+full-scale sample, repeat or not, sets ``RX_CLIP``. A full-scale sample that
+is dropped as an overrun sets only ``RX_OVERRUN``.
+
+Release 1.2 lacks this clip hold. There, a full-scale sample adapts like any
+other and ``STATUS`` bit 5 reads 0.
+
 Registers
 ---------
 
@@ -125,7 +142,7 @@ listed reads 0 and ignores writes.
      - ``STATUS``
      - RW1C
      - 0x0000
-     - sticky bits: 0 ``DS_OVERRUN``, 1 ``RX_OVERRUN``, 2 ``RX_REPEAT``, 3 ``WRITE_IGNORED``, 4 ``CORR_SKIP``
+     - sticky bits: 0 ``DS_OVERRUN``, 1 ``RX_OVERRUN``, 2 ``RX_REPEAT``, 3 ``WRITE_IGNORED``, 4 ``CORR_SKIP``, 5 ``RX_CLIP``
    * - 0x03
      - ``SKIP_COUNT``
      - RO, write clears
@@ -185,8 +202,8 @@ listed reads 0 and ignores writes.
 A register write takes effect at the core edge at which it is committed (see
 below), for ``GAIN[s]`` and ``MU[s]`` too. A status bit is set, and
 ``SKIP_COUNT`` counts, at the edge after the event that sets it (a dropped
-sample at its edge d or r, a repeat at its edge r, a skip at r + 15, an ignored
-write at its commit edge). ``STATUS`` clears the bits written as 1; a bit set
+sample at its edge d or r, a repeat or a full-scale sample at its edge r, a
+skip at r + 15, an ignored write at its commit edge). ``STATUS`` clears the bits written as 1; a bit set
 at the same edge stays set. A write of any value clears ``SKIP_COUNT``; a skip
 counted at the same edge makes it 1.
 
@@ -305,6 +322,10 @@ Where requests meet
      - no meeting: the controller does not write while ``AUTO`` is 0
    * - due correlator update while the queue is full
      - skipped, counted in ``SKIP_COUNT``, ``CORR_SKIP`` set, the subband stays due
+   * - full-scale receive sample that is also a repeat
+     - repeat: sent out as 4 r, no update, ``RX_REPEAT`` and ``RX_CLIP`` set
+   * - full-scale receive sample whose correlator update is due while the queue is full
+     - dropped, not skipped: ``SKIP_COUNT`` and ``CORR_SKIP`` unchanged, the due flag cleared as if taken, ``RX_CLIP`` set
    * - status bit set and cleared at one edge
      - stays set
    * - register request while either domain is in reset

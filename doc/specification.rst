@@ -12,8 +12,11 @@ subband's dither gain and step size.
 
 The block is one flat level, ``privet_ec``, on IHP SG13G2 at the long-life
 grade (slow corner, 1.08 V, 125 C, with OCV and a 7% late aging derate on every
-cell). The plan estimated about 31,000 standard cells; synthesis of the
-frozen RTL gives 49,594, with six SRAM macros. Ports,
+cell). The plan estimated about 31,000 standard cells. Synthesis of the RTL
+at freeze gave 49,594 (run ``second_route``), and the release netlist has
+51,454 after the change to the wide carries (``runs/synthesis_carry.rst``),
+with six SRAM macros. Release 1.3 adds the receive clip hold (below) as an
+ECO on the release 1.2 layout. Ports,
 registers and the register handshake are specified in the interface
 description. This document gives the function, the
 timing of every state change, and the physical plan.
@@ -194,8 +197,9 @@ decides:
 * due, and the queue is full: the update is skipped, ``SKIP_COUNT`` counts
   it, ``CORR_SKIP`` is set and the flag stays set.
 
-In round-robin order subband s therefore updates on its samples m with s + m
-even. The queue holds one update: the subband, the residual e and the 16
+A full-scale receive sample changes this decision (see "Receive clip
+hold"). In round-robin order subband s therefore updates on its samples m
+with s + m even. The queue holds one update: the subband, the residual e and the 16
 dither signs c_k of the pass's regressor.
 
 The engine takes the queued update when it is idle, or in the last cycle of
@@ -591,6 +595,127 @@ The grid has Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
 straps, with Metal5 straps across every macro to reach its Metal4 supply pins.
 Static IR drop, fed where the chip's TopMetal2 straps (every 100 um) cross the
 block's TopMetal1 straps, stays within 3% on each rail.
+
+Receive clip hold
+-----------------
+
+The analysis filter bank saturates its receive outputs when the upstream
+front end overloads. A clipped sample gives a residual that is wrong by an
+unknown amount, so from release 1.3 such a sample is cancelled as usual but
+adapts nothing.
+
+A receive sample r is full scale when it is accepted (not dropped as an
+overrun) with I or Q at -2048 or +2047. For a full-scale sample that is not a
+repeat:
+
+* the pass runs as usual and e leaves at r + 14 with the usual value;
+* the step size captured at r is 0 in place of mu[s], so S = 0, every dw is
+  0 and the 16 taps are written back unchanged at r + 22 to r + 29;
+* the correlator decision at r + 15 queues nothing and skips nothing. A due
+  subband's flag is cleared as if the update had been queued, and a subband
+  that is not due has its flag set. ``SKIP_COUNT`` and ``CORR_SKIP`` do not
+  change, whether the queue is full or not.
+
+The subband therefore keeps its update phase, and no other subband's update
+is displaced. The lost update is not counted by the window counter, so the
+window still holds 2^WIN updates and closes one update (two samples of the
+subband) later. A full-scale repeat behaves as any repeat.
+
+Every accepted full-scale sample, repeat or not, sets ``STATUS`` bit 5,
+``RX_CLIP``, at r + 1, with the write-1-to-clear rule and reset of the other
+status bits. Throughput, latency, the dither path, the power estimate and the
+level controller do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event of a full-scale sample
+     - Edge
+   * - ``RX_CLIP`` set
+     - r + 1
+   * - step size 0 captured with the sample
+     - r + 1
+   * - clip flag carried with the pass
+     - r + 1, r + 9, r + 14
+   * - due flag toggles, nothing queued or skipped
+     - r + 15
+
+The change is made as an ECO on the signed-off layout of release 1.2. The RTL
+and scripts of release 1.2 stay as they are, so ``make signoff`` still builds
+it. The RTL, model, testbench and proof changes are patches in
+``eco/clip_hold/``, which ``make clip-src`` applies to a copy in
+``build/clip/src``. ``make clip-synth`` synthesizes the copy with the frozen
+synthesis script: 51,471 cells against 51,454, with the four new registers
+``pass.sample_clip``, ``pass.out_clip``, ``correlator.update_clip`` and
+``regs.status[5]`` and no other register added or lost.
+
+The ECO script (``eco/clip_hold/clip_eco.tcl``) starts from the release ECO
+stage's database, which ``make`` rebuilds from the frozen scripts, and works
+in ``build/clip/flow`` so that the start is never overwritten. It finds the
+registers by their synthesized names and adds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Cells
+   * - full-scale detect on the port registers of I and Q
+     - 19
+   * - accept decode and ``RX_CLIP`` set
+     - 2
+   * - step size gate on the 8 ``sample_mu`` data inputs
+     - 9
+   * - clip flag registers at r + 1, r + 9 and r + 14, with their load muxes
+     - 6
+   * - full queue, clipped queue load and skip
+     - 5
+   * - due flag override of a clipped update on a full queue, with the subband decode
+     - 82
+   * - ``RX_CLIP`` register, its write-1 clear and its read path
+     - 12
+
+The change's register inputs are gated rather than rebuilt. A register whose
+next state changes keeps its old data cone, and one or two new cells combine
+that cone's output with the clip flag. For a due flag this is
+``d' = d & !(clip & valid & full & select & due)``, since a clipped update
+differs from today's only where a due subband would have been skipped. Each
+new register joins the leaf clock net, reset net and scan chain of a
+neighbouring register of its own clock and gating.
+
+The plan's estimates, from the gate list above before the ECO first ran,
+bound the ECO's own sign-off goals at twice each figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Goal
+   * - cells added: 135 logic cells and about 100 fill cells on sites left over
+     - 235
+     - 470
+   * - cells removed: fill cells under the new cells
+     - 450
+     - 900
+   * - cells moved
+     - 0
+     - 0
+   * - new flip-flops
+     - 4
+     -
+   * - nets rerouted: new nets, nets with a new or moved pin, four leaf clock nets
+     - 280
+     - 560
+
+Each new cell goes on the fill sites nearest the centre of its pins. The fill
+cells under it are removed and a fill cell that it covers in part gives way to
+smaller ones on the sites left over, so no other cell moves. The changed nets
+lose their wires and are routed in a session of their own with the trunk and
+every other net held (``flow/held.tcl``). Antenna violations on them get a
+diode beside the gate, placed the same way. The script then extracts every
+corner, times every corner and mode one session each with the frozen check
+(``flow/eco_check.tcl``), and ``make`` runs the frozen final and view stages
+on ``build/clip/flow``.
 
 Limits of the checks
 --------------------
