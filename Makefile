@@ -147,6 +147,7 @@ include scripts/checks.mk
 include tb/bench.mk
 include formal/formal.mk
 include tests/lane_gate.mk
+-include eco/clip_hold/clip.mk
 
 # Full sign-off: the layout and its views, the project's own checks and the view checks with
 # their fault demonstrations, and every check of the sign-off tool, with its figures recorded and
