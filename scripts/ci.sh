@@ -4,58 +4,95 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 log_dir=build/ci
 mkdir -p "$log_dir"
+rm -f "$log_dir"/*.verdict
+began=$SECONDS
+
+# Run one step, keep its log and verdict, and report its end in one write
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    local report
+    echo "ci: $name started at $(date +%H:%M:%S)"
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        echo PASS > "$log_dir/$name.verdict"
+        report="ci: $name PASS at $(date +%H:%M:%S) after $((SECONDS - start)) s"
+    else
+        echo FAIL > "$log_dir/$name.verdict"
+        report="ci: $name FAIL at $(date +%H:%M:%S) after $((SECONDS - start)) s, last lines of $log_dir/$name.log:
+$(tail -n 25 "$log_dir/$name.log")"
+    fi
+    printf '%s\n' "$report"
+}
+
+# Lanes and cores
+# The lanes share the 15 cores. The flow lane takes 8 (openroad's pinned threads) and then 7 and
+# 1 for the change's function run and the early run, the function lane 6 and then 8 for two bench
+# builds of 4, and the proof lane 1. Steps that write the same build folder stay in one lane.
+
+# Flow through placement, then constraints and taps on the placed database beside the change's
+# bench, coverage and mutants, on the flow's cores
+flow_lane() {
+    step flow make ci-flow
+    step signoff-early signoff run signoff/privet_ec.toml --early build/flow/7_stitch.odb \
+        --out build/signoff/ci_early -j 1 &
+    step clip-function signoff run signoff/privet_ec_clip.toml --only lock,design,bench,coverage,mutants \
+        --out build/signoff/ci_clip_function -j 7 &
+    wait
+}
+
+# Bench, coverage and mutants on the RTL, then the bench faults of the model and the register port
+function_lane() {
+    step signoff-function signoff run signoff/privet_ec.toml --only lock,design,bench,coverage,mutants \
+        --out build/signoff/ci_function -j 6
+    step normalization-fault make normalization-fault &
+    step read-timing-fault make read-timing-fault &
+    wait
+}
+
+# Proofs, four-state and lane gate tests with their faults, and the change's proofs
+# The square digits proof and its fault share one copy of the history, so they run in turn.
+proof_lane() {
+    step formal make formal
+    step formal-fault make formal-fault
+    step four-state make four-state
+    step four-state-fault make four-state-fault
+    step lane-gate-capture make lane-gate-capture
+    step lane-gate-capture-fault make lane-gate-capture-fault
+    step formal-event-subband make formal-event-subband
+    step formal-event-subband-fault make formal-event-subband-fault
+    step formal-square-digits make formal-square-digits
+    step formal-square-digits-fault make formal-square-digits-fault
+    step clip-formal make clip-formal
+}
+
+# Patch the change's copy before the lanes, since two of them read it
+step clip-src make clip-src
+
+# Start every lane and wait for all
+flow_lane &
+function_lane &
+proof_lane &
+wait
+
+# Count the verdicts in a fixed order
+# A step without a verdict ended its lane early, so it counts as failed.
 passed=0
 failed=0
 failures=""
-
-# Run one step, keep its log and count it
-step() {
-    name=$1
-    shift
-    echo "ci: $name started at $(date +%H:%M:%S)"
-    if "$@" > "$log_dir/$name.log" 2>&1; then
+for name in clip-src flow signoff-early clip-function signoff-function normalization-fault \
+        read-timing-fault formal formal-fault four-state four-state-fault lane-gate-capture \
+        lane-gate-capture-fault formal-event-subband formal-event-subband-fault formal-square-digits \
+        formal-square-digits-fault clip-formal; do
+    if [ "$(cat "$log_dir/$name.verdict" 2>/dev/null)" = PASS ]; then
         passed=$((passed + 1))
-        echo "ci: $name PASS"
     else
         failed=$((failed + 1))
         failures="$failures $name"
-        echo "ci: $name FAIL, last lines of $log_dir/$name.log:"
-        tail -n 25 "$log_dir/$name.log"
     fi
-}
+done
 
-# Bench, coverage and mutants on the RTL
-step signoff-function signoff run signoff/privet_ec.toml --only lock,design,bench,coverage,mutants \
-    --out build/signoff/ci_function -j 8
-
-# Correlator schedule proof, and the proof failing on a broken schedule
-step formal make formal
-step formal-fault make formal-fault
-
-# Four-state reset simulation and the model's normalization check on bad inputs
-step four-state make four-state
-step four-state-fault make four-state-fault
-step normalization-fault make normalization-fault
-
-# Read timing of the register port on a read taken at the commit edge
-step read-timing-fault make read-timing-fault
-
-# Lane clock gate capture in test mode, and the test failing on the scan enable alone
-step lane-gate-capture make lane-gate-capture
-step lane-gate-capture-fault make lane-gate-capture-fault
-
-# Equivalence proof of the event subband's load condition, and its bounded check on a bad one
-step formal-event-subband make formal-event-subband
-step formal-event-subband-fault make formal-event-subband-fault
-step formal-square-digits make formal-square-digits
-step formal-square-digits-fault make formal-square-digits-fault
-
-# Flow through placement with its own checks and their faults
-step flow make ci-flow
-
-# Constraints and taps judged on the placed database
-step signoff-early signoff run signoff/privet_ec.toml --early build/flow/7_stitch.odb -j 8
-
+echo "ci: all lanes ended after $(((SECONDS - began) / 60)) min $(((SECONDS - began) % 60)) s"
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
