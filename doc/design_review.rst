@@ -4,7 +4,8 @@ Design review
 The design review of the plan found DR-1 to DR-9, each shown on a concrete
 case. A second reading of the plan and the requirements added three cases
 (SR-1 to SR-3), and the review of the staged register read after RTL freeze
-added SR-4. Each row gives the failing case, its severity, the fix, and
+added SR-4. The review of engineering change 1, the receive clip hold of
+release 1.3, found EC-1 to EC-5, and the work on its ECO added EC-6. Each row gives the failing case, its severity, the fix, and
 the test or run that covers it, with the state after run ``seventh_route``
 (release 1.2) where a layout run decides it.
 
@@ -82,3 +83,28 @@ the test or run that covers it, with the state after run ``seventh_route``
      - serious (the setup miss), minor (the interface text)
      - The RTL stands. The interface description gives the order from the acknowledge and ``POWER[s]`` as the stored power, and the specification names the stage registers beside the held read data as not reset. The path from the stored powers into the first stage still crosses the die in one cycle; its timing is in the run record of the release run.
      - bench runs ``hazards`` (``STATUS`` changed at C - 1 to C + 3, ``POWER[s]`` at C - 5 to C - 1) and ``levels`` (``MAG``, ``GAIN``, ``MU`` with the read edge at T + 15 to T + 19), which fail unless their reads tell C + 1 from C, C + 2, C + 3 and C + 4; ``make read-timing-fault`` (``tests/faults/read_commit_value.patch`` returns the value at C + 4, and ``hazards`` fails)
+   * - EC-1
+     - Fill is placed in the route stage and replaced after every ECO pass, and the final stage only writes out the ECO stage's database, so no routed database without fill exists. An ECO started from the route stage would lose the release ECO's buffers, SRAM delay cells, diodes and rerouted nets (100 slew misses at slow in ``seventh_route``) and count them against the change.
+     - serious
+     - The change starts from the release ECO stage's database (``build/flow/eco``), works in ``build/clip/flow`` so that the start is never overwritten, removes only the fill under the sites that it takes, refills what is left over, and lists the removed fill cells in the ``[frozen]`` table's except list.
+     - sign-off's frozen check (placement, ``cells_moved`` 0) and the goals of ``signoff/privet_ec_clip.toml``
+   * - EC-3
+     - The clip flag is a new correlator input that the proof harness leaves open. Free, the exact-schedule assertion fails within four steps (a clipped first update leaves the queue empty where the schedule expects it full). Tied off, the single-port exclusion of release 1.3 is unproved.
+     - serious
+     - The proof patch ties the input to 0 in the exact-schedule tasks, and adds ``clip_bmc``, ``clip_prove`` and ``clip_cover`` with it free, which assert the read/write exclusion, no skip and a bound on the engine's remaining work, on smtbmc with z3.
+     - ``make clip-formal`` in CI (six tasks; ``formal-clip-fault`` fails on a clipped update that keeps its due flag and on one that is queued)
+   * - EC-4
+     - With the document change inside the patch, the interface description would still list ``STATUS`` bits 0 to 4 and unused bits as 0, so a testbench written from it fails at the first ``STATUS`` read after a clipped sample (0x0020).
+     - serious
+     - Documents are not frozen. The interface description and the specification describe release 1.3 in place and say what release 1.2 lacks. Only RTL, model, testbench, run list and proofs are patches.
+     - bench run ``clip`` of the patched copy, written from the interface description (each full-scale code on I and Q alone at full rate, due and not-due passes with the schedule after them, a repeat, a due pass on a full queue, ``RX_CLIP`` set and cleared at one edge, a core reset in traffic, ``AUTO`` 0 and 1); it and five other runs fail on the release 1.2 RTL
+   * - EC-5
+     - Minor items: the window still holds 2^WIN updates and closes one update later; the goals need numbers; the except list needs one reason that covers every entry; the change's configuration cannot include the release one; the requests that meet need rows for a clipped repeat and a clipped due pass on a full queue.
+     - minor
+     - The specification ("Receive clip hold") states the window rule and the estimates with goals at twice them. ``signoff/privet_ec_clip.toml`` repeats the release configuration's modes, macros, scan insertion and crossings, with one reason for its except list. The interface description has the two rows.
+     - bench run ``clip`` (window through ``MAG`` reads against the model); sign-off's goals and frozen check on the change
+   * - EC-6
+     - The plan expected tens of cells. In the release netlist the correlator's full-queue term reaches the 32 due flags through gates that it shares with the queue's load enables, so one gate on that term would also change the queue's loads, and a due flag cannot be gated without its subband decode.
+     - minor
+     - Each due flag keeps its old data cone and gets a two-cell override, fed by a two-group decode of the subband with the clipped update: 82 of the change's 135 logic cells. A second review worked the gates, the merged register names and the timing margins through against the patched resynthesis and found no fault.
+     - sign-off's equivalence check of the change's netlist against the patched resynthesis; the frozen check's figures against the goals

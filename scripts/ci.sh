@@ -26,28 +26,31 @@ $(tail -n 25 "$log_dir/$name.log")"
 }
 
 # Lanes and cores
-# The lanes share the 15 cores. The flow lane takes 8 (openroad's pinned threads) and then 7 and
-# 1 for the change's function run and the early run, the function lane 6 and then 8 for two bench
-# builds of 4, and the proof lane 1. Steps that write the same build folder stay in one lane.
+# Four lanes share the 15 cores: the flow takes 8 (openroad's pinned threads) and then two
+# bench fault builds of 4, each function run 3 (most of its time is one single-threaded bench
+# build), and the proofs 1. Steps that write the same build folder stay in one lane.
 
-# Flow through placement, then constraints and taps on the placed database beside the change's
-# bench, coverage and mutants, on the flow's cores
+# Flow through placement, then constraints and taps on the placed database, then the bench
+# faults of the model and the register port on the flow's cores
 flow_lane() {
     step flow make ci-flow
     step signoff-early signoff run signoff/privet_ec.toml --early build/flow/7_stitch.odb \
-        --out build/signoff/ci_early -j 1 &
-    step clip-function signoff run signoff/privet_ec_clip.toml --only lock,design,bench,coverage,mutants \
-        --out build/signoff/ci_clip_function -j 7 &
-    wait
-}
-
-# Bench, coverage and mutants on the RTL, then the bench faults of the model and the register port
-function_lane() {
-    step signoff-function signoff run signoff/privet_ec.toml --only lock,design,bench,coverage,mutants \
-        --out build/signoff/ci_function -j 6
+        --out build/signoff/ci_early -j 2
     step normalization-fault make normalization-fault &
     step read-timing-fault make read-timing-fault &
     wait
+}
+
+# Bench, coverage and mutants on the RTL
+function_lane() {
+    step signoff-function signoff run signoff/privet_ec.toml --only lock,design,bench,coverage,mutants \
+        --out build/signoff/ci_function -j 3
+}
+
+# Bench, coverage and mutants on the change's patched copy
+clip_function_lane() {
+    step clip-function signoff run signoff/privet_ec_clip.toml --only lock,design,bench,coverage,mutants \
+        --out build/signoff/ci_clip_function -j 3
 }
 
 # Proofs, four-state and lane gate tests with their faults, and the change's proofs
@@ -72,6 +75,7 @@ step clip-src make clip-src
 # Start every lane and wait for all
 flow_lane &
 function_lane &
+clip_function_lane &
 proof_lane &
 wait
 
