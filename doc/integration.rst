@@ -15,6 +15,12 @@ the final database of that run (see ``runs/seventh_route.rst``), unless a
 paragraph names another run. Release 1.1 passed the sign-off command but
 failed the trunk report, and is not signed off.
 
+Release 1.3 adds the receive clip hold (``STATUS`` bit 5 ``RX_CLIP``, see the
+interface description) as an ECO on the release 1.2 layout, with the same
+ports, pins, outline and placement. It has not been released yet: until its
+release run has passed, the views of release 1.2 below are the hand-off, and
+the block they describe lacks the clip hold.
+
 Placing the block
 -----------------
 

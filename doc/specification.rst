@@ -679,8 +679,10 @@ next state changes keeps its old data cone, and one or two new cells combine
 that cone's output with the clip flag. For a due flag this is
 ``d' = d & !(clip & valid & full & select & due)``, since a clipped update
 differs from today's only where a due subband would have been skipped. Each
-new register joins the leaf clock net, reset net and scan chain of a
-neighbouring register of its own clock and gating.
+new register goes into the scan chain of a neighbouring register of its own
+clock and gating, just ahead of it, and takes a leaf clock net, reset net and
+scan enable net of that neighbour's signals with a load to spare, since the
+kit's cells allow 8 loads, the clock tree's buffers included.
 
 The plan's estimates, from the gate list above before the ECO first ran,
 bound the ECO's own sign-off goals at twice each figure:
@@ -707,15 +709,24 @@ bound the ECO's own sign-off goals at twice each figure:
      - 280
      - 560
 
-Each new cell goes on the fill sites nearest the centre of its pins. The fill
-cells under it are removed and a fill cell that it covers in part gives way to
-smaller ones on the sites left over, so no other cell moves. The changed nets
-lose their wires and are routed in a session of their own with the trunk and
-every other net held (``flow/held.tcl``). Antenna violations on them get a
-diode beside the gate, placed the same way. The script then extracts every
-corner, times every corner and mode one session each with the frozen check
+Each new cell is first put at the centre of its pins, the places of the
+other new cells included, so that a chain of new cells spreads between its
+placed ends. The new and changed nets are then repaired on the placement
+estimate, with every other net and every cell on none of them held, and no
+old cell resized. Every new cell, the repair's buffers included, then goes on
+the fill sites nearest its place. The fill cells under it are removed and a
+fill cell that it covers in part gives way to smaller ones on the sites left
+over, so no other cell moves. The changed nets lose their wires and are
+routed in a session of their own with the trunk and every other net held
+(``flow/held.tcl``); held nets that the router's markers name are routed
+again too. Antenna violations get a diode beside the gate, placed the same
+way. After extraction, hold is repaired on the change alone to the release
+ECO's margin of 0.10 ns at slow and fast, since a changed net can route
+shorter than before. The script then extracts every corner, times every
+corner and mode one session each with the frozen check
 (``flow/eco_check.tcl``), and ``make`` runs the frozen final and view stages
-on ``build/clip/flow``.
+on ``build/clip/flow``. The trial of this plan is in
+``runs/clip_trial.rst``.
 
 Limits of the checks
 --------------------
@@ -740,6 +751,17 @@ Limits of the checks
   99 inverts the load condition of the correlator's event subband and is
   proved equivalent by SBY (``tests/cases/event_subband``, ``make
   formal-event-subband``).
+* On the patched copy of the receive clip hold the same three mutants survive
+  (numbers 12, 28 and 99 of the draw). The lane gate capture test and the
+  two proofs run on the frozen RTL only. The patch does not touch the lane
+  gate, the history's square digits or the event subband's load, but the
+  proofs have not been run on the copy.
+* The proofs of the receive clip hold cover round-robin order only. There the
+  queue is never full at a due update, clipped or not, so a due flag that a
+  clipped update on a full queue leaves set is not caught by them
+  (``formal/README.rst`` of the patched copy). The bench run ``clip``
+  covers that case against the model, with the queue filled by its receive
+  order.
 * The SBY proofs read the RTL with ``read_slang``, which leaves a wire marked
   ``anyseq`` undriven; ``prep`` then ties it to one constant and folds
   comparisons of it before SBY frees it. Each proof script therefore runs

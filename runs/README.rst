@@ -255,6 +255,16 @@ cells only; the six macros add 526,766 um2.
      - 0
      - 0 (sign-off DRC and routing)
      - 1.0999e6 (sign-off's cell area)
+   * - ``clip_trial``
+     - patched copy of 80e2a3a
+     - receive clip hold on the release 1.2 layout: ECO, views, project
+       checks and full sign-off of the change (trial)
+     - 0.458
+     - 0.0
+     - 0.101 (fast)
+     - 0
+     - 0 (sign-off DRC and routing)
+     - 1.1023e6 (sign-off's cell area)
 
 The record of each run is the ``.rst`` file of its name; ``eco_gate_buffers``,
 ``eco_fixed_trunk``, ``eco_first_route_fixed``, ``held_eco`` and ``eco_extra_pass`` are in ``eco_trials.rst``, and
@@ -262,5 +272,6 @@ The record of each run is the ``.rst`` file of its name; ``eco_gate_buffers``,
 compares the placement estimate with extraction on the third routed database.
 The RTL column names the commit of the RTL; run ``fourth_route`` ran its flow
 at commit c5518bf, run ``fifth_route`` at 4c787f7 and run ``seventh_route``
-at 9b1c24d. ``signoff.csv`` holds
+at 9b1c24d. ``clip_trial`` and its second ECO run are in ``clip_trial.rst``.
+``signoff.csv`` holds
 the figures of each full sign-off run, written by ``signoff run --record``.

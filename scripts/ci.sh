@@ -26,9 +26,10 @@ $(tail -n 25 "$log_dir/$name.log")"
 }
 
 # Lanes and cores
-# Four lanes share the 15 cores: the flow takes 8 (openroad's pinned threads) and then two
-# bench fault builds of 4, each function run 3 (most of its time is one single-threaded bench
-# build), and the proofs 1. Steps that write the same build folder stay in one lane.
+# Four lanes share the 15 cores. The two function runs take 6 each, mostly for their mutant
+# simulations, the flow 8 (openroad's pinned threads) and then two bench fault builds, and the
+# proofs 1. For the flow's first minutes this asks for a few threads more than the cores.
+# Steps that write the same build folder stay in one lane.
 
 # Flow through placement, then constraints and taps on the placed database, then the bench
 # faults of the model and the register port on the flow's cores
@@ -44,13 +45,13 @@ flow_lane() {
 # Bench, coverage and mutants on the RTL
 function_lane() {
     step signoff-function signoff run signoff/privet_ec.toml --only lock,design,bench,coverage,mutants \
-        --out build/signoff/ci_function -j 3
+        --out build/signoff/ci_function -j 6
 }
 
 # Bench, coverage and mutants on the change's patched copy
 clip_function_lane() {
     step clip-function signoff run signoff/privet_ec_clip.toml --only lock,design,bench,coverage,mutants \
-        --out build/signoff/ci_clip_function -j 3
+        --out build/signoff/ci_clip_function -j 6
 }
 
 # Proofs, four-state and lane gate tests with their faults, and the change's proofs

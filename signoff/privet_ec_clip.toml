@@ -54,6 +54,15 @@ scheme = "qualified"
 from = ["regs.read_hold"]
 reason = "read data, held in clk_core from before the acknowledge until the next request; clk_reg loads reg_rdata only on the synchronized acknowledge"
 
+# Start of the change: the signed-off layout of release 1.2
+# The ECO adds cells on fill sites and moves none. Sign-off's placement item does not count
+# the fill cells that the new cells replace: in the trial run clip_trial an except list of
+# the 751 removed fill cells failed as naming no change. The new registers' clock sinks and
+# scan connections lie outside the kept kinds, so nothing is excepted.
+[frozen]
+start = "build/flow/final/privet_ec.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
 # The change's own targets: no cell moved, and cells added, cells removed and nets rerouted
 # at most twice the estimates of the ECO plan (specification, "Receive clip hold")
 [[goal]]
