@@ -170,7 +170,26 @@ The fixed script ran again in ``build/clip_rerun`` on the same start.
     fast   func        1.707      0.000      0.101      0.000      0      0      0
     eco check: every corner and mode timed, no open net, no slew or capacitance miss, clock check passed
 
-Sign-off of the second ECO run is recorded below once it has run.
+After ``make final`` on that folder, nine sign-off checks ran on its layout
+(``signoff run --only frozen,electrical,slack,parasitics,placement,routing,antenna,equiv,lvs``,
+with a scratch copy of the change's configuration that named the second
+run's files) and passed:
 
-Not run on the second ECO run: the views, the project checks and the rest of
-sign-off, which the release run of 1.3 makes in full.
+::
+
+    PASS  placement    3 of 3 items passed, 46 s
+    PASS  antenna      1 of 1 items passed, 89 s
+    PASS  equiv        6 of 6 items passed, 111 s
+    PASS  parasitics   3 of 3 items passed, 120 s
+    PASS  electrical   19 of 19 items passed, 120 s
+    PASS  slack        42 of 42 items passed, 124 s
+    PASS  frozen       5 of 5 items passed, 193 s
+    PASS  routing      6 of 6 items passed, 283 s
+    PASS  lvs          11 of 11 items passed, 614 s
+
+Its frozen figures: 172 cells added, 0 removed, 0 resized, 0 moved, 425 nets
+rerouted, all within the goals. Setup at slow is 0.458 ns and hold at fast
+0.101 ns.
+
+Not run on the second ECO run: the views, the project checks, DRC and the
+rest of sign-off, which the release run of 1.3 makes in full.
