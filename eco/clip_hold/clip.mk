@@ -69,7 +69,8 @@ clip-final: clip-eco
 # Full sign-off of the change: its layout and views, every project check and view check with
 # their fault demonstrations on its layout, the patched RTL's reset simulation, and every
 # check of the sign-off tool on its configuration, with the figures recorded
-signoff-clip: clip-synth clip-final
+# The release's final database is the start of sign-off's frozen check.
+signoff-clip: clip-synth clip-final final
 	mkdir -p $(CLIP_FLOW)/logs
 	status=0; \
 	signoff run $(CLIP_SIGNOFF) -j $(THREADS) --record > $(CLIP_FLOW)/logs/signoff.log 2>&1 & signoff_job=$$!; \
