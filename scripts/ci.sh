@@ -26,8 +26,8 @@ $(tail -n 25 "$log_dir/$name.log")"
 }
 
 # Lanes and cores
-# Four lanes share the 15 cores. The two function runs take 6 each, mostly for their mutant
-# simulations, the flow 8 (openroad's pinned threads) and then two bench fault builds, and the
+# Four lanes share the 15 cores. The function runs take 4 and 8, mostly for their mutant
+# simulations, the change's more since its bench takes longer, the flow 8 (openroad's pinned threads) and then two bench fault builds, and the
 # proofs 1. For the flow's first minutes this asks for a few threads more than the cores.
 # Steps that write the same build folder stay in one lane.
 
@@ -45,13 +45,13 @@ flow_lane() {
 # Bench, coverage and mutants on the RTL
 function_lane() {
     step signoff-function signoff run signoff/privet_ec.toml --only lock,design,bench,coverage,mutants \
-        --out build/signoff/ci_function -j 6
+        --out build/signoff/ci_function -j 4
 }
 
 # Bench, coverage and mutants on the change's patched copy
 clip_function_lane() {
     step clip-function signoff run signoff/privet_ec_clip.toml --only lock,design,bench,coverage,mutants \
-        --out build/signoff/ci_clip_function -j 6
+        --out build/signoff/ci_clip_function -j 8
 }
 
 # Proofs, four-state and lane gate tests with their faults, and the change's proofs
