@@ -394,7 +394,7 @@ package pec_model_pkg;
       mag_lo = 16'h0040;
       gain_min = 8'h01;
       gain_max = 8'h40;
-      mu_min = 8'h01;
+      mu_min = 8'h10;
       mu_max = 8'h80;
       status_pending = 0;
       skip_pending = 0;

@@ -310,7 +310,8 @@ module pec_regs (
       mag_lo <= 16'h0040;
       gain_min <= 8'h01;
       gain_max <= 8'h40;
-      mu_min <= 8'h01;
+      // Floor the step at its reset value, below which most tap updates round to zero
+      mu_min <= 8'h10;
       mu_max <= 8'h80;
     end else if (commit_write) begin
       case (captured_addr)
