@@ -61,7 +61,8 @@
       "+test=random +seed=7",
       "+test=normalization +seed=8",
       "+test=levels +seed=9",
-      "+test=test_mode +seed=10"
+      "+test=test_mode +seed=10",
+      "+test=closed_loop +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

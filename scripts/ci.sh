@@ -27,18 +27,18 @@ $(tail -n 25 "$log_dir/$name.log")"
 
 # Lanes and cores
 # Four lanes share the 15 cores. The function runs take 4 and 8, mostly for their mutant
-# simulations, the change's more since its bench takes longer, the flow 8 (openroad's pinned threads) and then two bench fault builds, and the
+# simulations, the change's more since its bench takes longer, the flow 8 (openroad's pinned threads) and then two bench fault builds at a time, and the
 # proofs 1. For the flow's first minutes this asks for a few threads more than the cores.
 # Steps that write the same build folder stay in one lane.
 
 # Flow through placement, then constraints and taps on the placed database, then the bench
-# faults of the model and the register port on the flow's cores
+# faults of the model, the register port and the step floor on the flow's cores
 flow_lane() {
     step flow make ci-flow
     step signoff-early signoff run signoff/privet_ec.toml --early build/flow/7_stitch.odb \
         --out build/signoff/ci_early -j 2
     step normalization-fault make normalization-fault &
-    step read-timing-fault make read-timing-fault &
+    { step read-timing-fault make read-timing-fault; step closed-loop-fault make closed-loop-fault; } &
     wait
 }
 
@@ -86,7 +86,7 @@ passed=0
 failed=0
 failures=""
 for name in clip-src flow signoff-early clip-function signoff-function normalization-fault \
-        read-timing-fault formal formal-fault four-state four-state-fault lane-gate-capture \
+        read-timing-fault closed-loop-fault formal formal-fault four-state four-state-fault lane-gate-capture \
         lane-gate-capture-fault formal-event-subband formal-event-subband-fault formal-square-digits \
         formal-square-digits-fault clip-formal; do
     if [ "$(cat "$log_dir/$name.verdict" 2>/dev/null)" = PASS ]; then

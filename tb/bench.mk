@@ -18,8 +18,10 @@ NORMALIZATION_FAULT := tests/faults/normalization_mantissa.patch
 NORMALIZATION_DIR := $(BENCH_DIR)/normalization_fault
 READ_TIMING_FAULT := tests/faults/read_commit_value.patch
 READ_TIMING_DIR := $(BENCH_DIR)/read_timing_fault
+CLOSED_LOOP_FAULT := tests/faults/mu_min_reset.patch
+CLOSED_LOOP_DIR := $(BENCH_DIR)/closed_loop_fault
 
-.PHONY: bench bench-build four-state four-state-fault normalization-fault read-timing-fault
+.PHONY: bench bench-build four-state four-state-fault normalization-fault read-timing-fault closed-loop-fault
 
 # Build the bench with the kit's SRAM models
 bench-build: $(BENCH_PROGRAM)
@@ -94,6 +96,27 @@ read-timing-fault:
 	  echo "read timing fault: the reads around the read edge did not fail on the commit-edge value"; exit 1; \
 	fi
 	@echo "read timing fault: the check failed on the deliberate bug, as it must"
+
+# Show that the closed-loop run fails on a step floor of 1, which the RTL and the model share
+closed-loop-fault:
+	rm -rf $(CLOSED_LOOP_DIR)
+	mkdir -p $(CLOSED_LOOP_DIR)
+	cp -r rtl model $(CLOSED_LOOP_DIR)/
+	patch -s -p1 -d $(CLOSED_LOOP_DIR) < $(CLOSED_LOOP_FAULT)
+	@echo "closed loop fault: building the bench with the patched RTL and model"
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  +define+FUNCTIONAL --x-initial unique --top-module privet_ec_tb --Mdir $(CLOSED_LOOP_DIR)/obj -o privet_ec_tb \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  $(BENCH_MODELS) $(addprefix -v ,$(BENCH_CELLS)) $(addprefix $(CLOSED_LOOP_DIR)/,$(BENCH_RTL)) \
+	  $(CLOSED_LOOP_DIR)/model/pec_model.sv tb/privet_ec_tb.sv \
+	  > $(CLOSED_LOOP_DIR)/build.log 2>&1 || { grep -m 5 "%Error" $(CLOSED_LOOP_DIR)/build.log; exit 1; }
+	$(CLOSED_LOOP_DIR)/obj/privet_ec_tb +verilator+seed+1 +test=closed_loop +seed=11 +period_ns=$(BENCH_PERIOD) \
+	  > $(CLOSED_LOOP_DIR)/run.log 2>&1 || true
+	@grep "^closed_loop: subband\|^closed_loop: largest\|BENCH FAIL" $(CLOSED_LOOP_DIR)/run.log || true
+	@if ! grep -q "BENCH FAIL closed loop residual" $(CLOSED_LOOP_DIR)/run.log; then \
+	  echo "closed loop fault: the run did not fail on the step floor of 1"; exit 1; \
+	fi
+	@echo "closed loop fault: the check failed on the deliberate bug, as it must"
 
 # Reset the design in four-state simulation and look for unknown outputs
 four-state:

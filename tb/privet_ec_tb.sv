@@ -12,6 +12,7 @@ module privet_ec_tb;
   localparam int TRAFFIC_RANDOM = 2;
   localparam int TRAFFIC_SCRIPT = 3;
   localparam int TRAFFIC_SINGLE = 4;
+  localparam int TRAFFIC_REPLAY = 5;
 
   // Receive sources
   localparam int RECEIVE_ECHO = 0;
@@ -52,6 +53,13 @@ module privet_ec_tb;
 
   // Core cycles over which a reset is swept across one register transfer
   localparam int TRIAL_OFFSETS = 48;
+
+  // Closed-loop run: passes per subband, the passes measured at the end, and the allowed excess
+  localparam int LOOP_PASSES = 3000;
+  localparam int LOOP_WINDOW = 300;
+  localparam real LOOP_MARGIN_DB = 6.0;
+  localparam int LOOP_ECHO_TAPS = 10;
+  localparam int LOOP_SUBBANDS[4] = '{2, 7, 19, 24};
 
   typedef struct packed {
     logic valid;
@@ -205,6 +213,23 @@ module privet_ec_tb;
   // Read sent across readiness
   int readiness_value;
   bit readiness_read_done;
+
+  // Prepared input of the closed-loop run, replayed after each reset
+  sample_t replay_ds[$];
+  real replay_noise_i[$];
+  real replay_noise_q[$];
+  int replay_full_scale;
+
+  // Residual of the closed-loop run per subband
+  bit loop_measuring;
+  int loop_passes[32];
+  real loop_residual[32];
+  int loop_span_passes[32];
+  real loop_span_residual[32];
+  bit loop_used[32];
+  longint loop_ds_edge[32];
+  int loop_offset_errors;
+  int loop_stray_outputs;
 
   // Read the clock period
   function automatic real period_from_plusargs();
@@ -414,6 +439,42 @@ module privet_ec_tb;
     return 10.0 * $log10(window_rx_power / window_residual_power);
   endfunction
 
+  // Measure the closed-loop residual of each subband at the east port
+  // A pass's receive sample must come 5 edges after its subband's latest downstream sample, so the
+  // cancelled sample at r + 14 must come 16 edges after the dithered one at d + 3.
+  function automatic void observe_loop();
+    int s;
+    real energy;
+    if (ds_out_valid === 1'b1)
+      loop_ds_edge[ds_out_subband] = model.edge_count;
+    if (ec_out_valid !== 1'b1)
+      return;
+    s = ec_out_subband;
+    if (!loop_used[s]) begin
+      loop_stray_outputs++;
+      return;
+    end
+    if (model.edge_count - loop_ds_edge[s] != 16)
+      loop_offset_errors++;
+    energy = real'($signed(ec_out_i)) ** 2 + real'($signed(ec_out_q)) ** 2;
+    loop_passes[s]++;
+    if (loop_passes[s] > LOOP_PASSES - LOOP_WINDOW && loop_passes[s] <= LOOP_PASSES)
+      loop_residual[s] += energy;
+    loop_span_passes[s]++;
+    loop_span_residual[s] += energy;
+  endfunction
+
+  always @(negedge clk_core)
+    if (loop_measuring)
+      observe_loop();
+
+  // Give a mean power in dB
+  function automatic real power_db(real sum, int count);
+    if (count == 0 || sum <= 0.0)
+      return -99.0;
+    return 10.0 * $log10(sum / real'(count));
+  endfunction
+
   // Acknowledge handling of the requester
   always @(negedge clk_reg) begin
     if (reg_req === 1'b1 && reg_ack === 1'b1) begin
@@ -556,6 +617,49 @@ module privet_ec_tb;
     end
   endfunction
 
+  // Draw a real value, uniform in a range
+  function automatic real uniform_real(real low, real high);
+    return low + (high - low) * real'(int'($urandom >> 8)) / 16777216.0;
+  endfunction
+
+  // Draw a decaying echo per subband, tap k uniform within 0.5 / (1 + k) in I and Q
+  function automatic void draw_decaying_echo(int taps);
+    real bound;
+    for (int s = 0; s < 32; s++) begin
+      for (int k = 0; k < 16; k++) begin
+        bound = 0.5 / real'(1 + k);
+        echo_i[s][k] = (k < taps) ? uniform_real(-bound, bound) : 0.0;
+        echo_q[s][k] = (k < taps) ? uniform_real(-bound, bound) : 0.0;
+      end
+    end
+  endfunction
+
+  // Make a receive sample from the echo of the observed downstream and a prepared noise
+  function automatic sample_t echo_sample(int s, real noise_i, real noise_q);
+    sample_t sample;
+    real sum_i;
+    real sum_q;
+    int position;
+    int i;
+    int q;
+    sum_i = noise_i;
+    sum_q = noise_q;
+    for (int k = 0; k < 16; k++) begin
+      position = (observed_newest[s] - k + 16) % 16;
+      sum_i += echo_i[s][k] * observed_i[s][position] - echo_q[s][k] * observed_q[s][position];
+      sum_q += echo_i[s][k] * observed_q[s][position] + echo_q[s][k] * observed_i[s][position];
+    end
+    i = clip12(sum_i);
+    q = clip12(sum_q);
+    if (i == 2047 || i == -2048 || q == 2047 || q == -2048)
+      replay_full_scale++;
+    sample.valid = 1;
+    sample.subband = 5'(s);
+    sample.i = 12'(i);
+    sample.q = 12'(q);
+    return sample;
+  endfunction
+
   // Drive the sample streams once per cycle
   function automatic void drive_streams();
     sample_t ds_sample;
@@ -591,6 +695,15 @@ module privet_ec_tb;
           ds_sample = script_ds.pop_front();
         if (script_rx.size() > 0)
           rx_sample = script_rx.pop_front();
+      end
+      TRAFFIC_REPLAY: begin
+        index = traffic_phase / 8;
+        if (ds_enabled && traffic_phase % 8 == 0 && index < replay_ds.size())
+          ds_sample = replay_ds[index];
+        index = (traffic_phase - rx_offset) / 8;
+        if (rx_enabled && traffic_phase >= rx_offset && (traffic_phase - rx_offset) % 8 == 0
+            && index < replay_noise_i.size())
+          rx_sample = echo_sample(replay_ds[index].subband, replay_noise_i[index], replay_noise_q[index]);
       end
       default: ;
     endcase
@@ -1959,6 +2072,153 @@ module privet_ec_tb;
     print_saturations();
   endtask
 
+  // Prepare the closed-loop input: downstream samples to the subbands in turn, and the noise of
+  // each receive sample. Four downstream samples more than receive samples give the last receive
+  // sample of each subband its downstream sample 5 edges before.
+  function automatic void prepare_replay();
+    sample_t sample;
+    replay_ds.delete();
+    replay_noise_i.delete();
+    replay_noise_q.delete();
+    for (int n = 0; n < 4 * LOOP_PASSES + 4; n++) begin
+      sample.valid = 1;
+      sample.subband = 5'(LOOP_SUBBANDS[n % 4]);
+      sample.i = 12'(random_range(-600, 600));
+      sample.q = 12'(random_range(-600, 600));
+      replay_ds.push_back(sample);
+    end
+    for (int n = 0; n < 4 * LOOP_PASSES; n++) begin
+      replay_noise_i.push_back(uniform_real(-1.0, 1.0));
+      replay_noise_q.push_back(uniform_real(-1.0, 1.0));
+    end
+  endfunction
+
+  // Find the fewest passes of any closed-loop subband
+  function automatic int fewest_loop_passes();
+    int fewest;
+    fewest = loop_passes[LOOP_SUBBANDS[0]];
+    for (int n = 1; n < 4; n++)
+      if (loop_passes[LOOP_SUBBANDS[n]] < fewest)
+        fewest = loop_passes[LOOP_SUBBANDS[n]];
+    return fewest;
+  endfunction
+
+  // Replay the prepared input from a reset of both domains and measure the residual of each subband
+  // The receive sample n goes to the subband of downstream sample n + 4, 37 - 32 = 5 edges after it.
+  task automatic closed_loop_phase(string name, bit automatic_mode, ref real residual_db[32], ref int steps[32],
+                                   ref int gains[32]);
+    string line;
+    int s;
+    int control;
+    int limits;
+    longint first_edge;
+
+    // Reset both domains and wait for the memory clear
+    pulse_reset(RESET_BOTH, 0.0);
+    wait_ready();
+    if (!automatic_mode)
+      register_write(ADDR_CTRL, 16'h0006);
+    register_access(0, ADDR_CTRL, 0, control);
+    register_access(0, ADDR_MU_LIMITS, 0, limits);
+    $display("closed_loop: %s, CTRL 0x%04h, MU_LIMITS 0x%04h", name, control, limits);
+    for (s = 0; s < 32; s++) begin
+      loop_passes[s] = 0;
+      loop_residual[s] = 0.0;
+      loop_span_passes[s] = 0;
+      loop_span_residual[s] = 0.0;
+      loop_ds_edge[s] = 0;
+    end
+
+    // Offer both streams from edge t0
+    rx_offset = 37;
+    loop_measuring = 1;
+    core_cycles(1);
+    start_traffic(TRAFFIC_REPLAY);
+    first_edge = model.edge_count + 1;
+    $display("closed_loop: %s, traffic from edge %0d", name, first_edge);
+    for (int target = 500; target <= LOOP_PASSES; target += 500) begin
+      while (fewest_loop_passes() < target)
+        core_cycles(8);
+      line = "";
+      foreach (LOOP_SUBBANDS[n]) begin
+        s = LOOP_SUBBANDS[n];
+        line = {line, $sformatf(", %0d %0.1f dB", s, power_db(loop_span_residual[s], loop_span_passes[s]))};
+        loop_span_passes[s] = 0;
+        loop_span_residual[s] = 0.0;
+      end
+      $display("closed_loop: %s, %0d of %0d passes per subband, residual since the last report%s", name, target,
+               LOOP_PASSES, line);
+    end
+    core_cycles(40);
+    traffic_mode = TRAFFIC_OFF;
+    loop_measuring = 0;
+
+    // Read the step size and gain that each subband ended with
+    foreach (LOOP_SUBBANDS[n]) begin
+      s = LOOP_SUBBANDS[n];
+      if (loop_passes[s] != LOOP_PASSES)
+        fail($sformatf("closed loop: subband %0d made %0d passes, not %0d", s, loop_passes[s], LOOP_PASSES));
+      residual_db[s] = power_db(loop_residual[s], LOOP_WINDOW);
+      register_access(0, ADDR_MU + s, 0, steps[s]);
+      register_access(0, ADDR_GAIN + s, 0, gains[s]);
+      $display("closed_loop: %s, subband %0d residual over its last %0d passes %0.1f dB, mu %0d, gain %0d", name, s,
+               LOOP_WINDOW, residual_db[s], steps[s], gains[s]);
+    end
+  endtask
+
+  // Closed level-control loop from reset values against the same input with the reset step held
+  task automatic test_closed_loop();
+    real closed_db[32];
+    real held_db[32];
+    int closed_steps[32];
+    int held_steps[32];
+    int closed_gains[32];
+    int held_gains[32];
+    real excess;
+    real largest;
+    int s;
+    watchdog_ns = 2.0e6 + 2.0 * (LOOP_PASSES * 32.0 + 2000.0) * core_period_ns * 1.5;
+
+    // Draw the echo and the input once
+    draw_decaying_echo(LOOP_ECHO_TAPS);
+    prepare_replay();
+    foreach (LOOP_SUBBANDS[n])
+      loop_used[LOOP_SUBBANDS[n]] = 1;
+    $display("closed_loop: %0d downstream and %0d receive samples prepared for subbands 2, 7, 19 and 24",
+             replay_ds.size(), replay_noise_i.size());
+
+    // Run from the reset values, then with AUTO at 0
+    closed_loop_phase("AUTO 1 from reset values", 1, closed_db, closed_steps, closed_gains);
+    closed_loop_phase("AUTO 0 with mu 16 held", 0, held_db, held_steps, held_gains);
+
+    // Check the input that the runs got
+    if (replay_full_scale != 0)
+      fail($sformatf("closed loop: %0d receive samples at full scale", replay_full_scale));
+    if (loop_offset_errors != 0)
+      fail($sformatf("closed loop: %0d receive samples not 5 edges after their downstream sample", loop_offset_errors));
+    if (loop_stray_outputs != 0)
+      fail($sformatf("closed loop: %0d cancelled samples of other subbands", loop_stray_outputs));
+    if (model.repeats != 0)
+      fail($sformatf("closed loop: %0d repeats", model.repeats));
+
+    // Compare each subband with the held step
+    largest = -99.0;
+    foreach (LOOP_SUBBANDS[n]) begin
+      s = LOOP_SUBBANDS[n];
+      excess = closed_db[s] - held_db[s];
+      if (excess > largest)
+        largest = excess;
+      $display("closed_loop: subband %0d, closed loop %0.1f dB at mu %0d, mu 16 held %0.1f dB, difference %0.1f dB", s,
+               closed_db[s], closed_steps[s], held_db[s], excess);
+      if (excess > LOOP_MARGIN_DB)
+        fail($sformatf("closed loop residual of subband %0d is %0.1f dB, %0.1f dB above the %0.1f dB of mu 16 held",
+                       s, closed_db[s], excess, held_db[s]));
+    end
+    $display("closed_loop: largest difference %0.1f dB, allowed %0.1f dB", largest, LOOP_MARGIN_DB);
+    $display("FIGURE closed_loop_excess_db %0.1f", largest);
+    print_saturations();
+  endtask
+
   // Main sequence
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -2008,6 +2268,10 @@ module privet_ec_tb;
     steer_by_sign = 0;
     ds_sweep = 0;
     sweep_level = 0;
+    replay_full_scale = 0;
+    loop_measuring = 0;
+    loop_offset_errors = 0;
+    loop_stray_outputs = 0;
     agent_acks = 0;
     agent_rdata = 0;
     register_traffic = 0;
@@ -2074,6 +2338,7 @@ module privet_ec_tb;
       "normalization": test_normalization();
       "levels": test_levels();
       "test_mode": test_test_mode();
+      "closed_loop": test_closed_loop();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

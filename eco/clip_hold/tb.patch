@@ -1,6 +1,6 @@
 --- a/tb/privet_ec_tb.sv	2026-12-26 23:09:10.492342367 +0000
 +++ b/tb/privet_ec_tb.sv	2026-12-26 23:09:10.494728914 +0000
-@@ -21,6 +21,16 @@
+@@ -22,6 +22,16 @@
    localparam int RECEIVE_SWEEP = 4;
    localparam int RECEIVE_SUBBAND = 5;
  
@@ -17,7 +17,7 @@
    // Register addresses
    localparam int ADDR_ID = 8'h00;
    localparam int ADDR_CTRL = 8'h01;
-@@ -143,6 +153,7 @@
+@@ -151,6 +161,7 @@
    longint ds_accept_edges[$];
    longint rx_accept_edges[$];
    real rx_accept_power[$];
@@ -25,7 +25,7 @@
    int max_ds_latency;
    int max_rx_latency;
    longint ec_count;
-@@ -180,6 +191,13 @@
+@@ -188,6 +199,13 @@
    int subband_rx_q[32];
    sample_t script_ds[$];
    sample_t script_rx[$];
@@ -39,7 +39,7 @@
  
    // Echo channel and observed downstream
    real echo_i[32][16];
-@@ -294,9 +312,29 @@
+@@ -319,9 +337,29 @@
      if (model.rx_accepted) begin
        rx_accept_edges.push_back(model.edge_count);
        rx_accept_power.push_back(real'($signed(rx_in_i)) ** 2 + real'($signed(rx_in_q)) ** 2);
@@ -69,7 +69,7 @@
    always @(posedge clk_reg)
      model.reg_edge(rst_reg_n, test_mode, reg_req, reg_we, reg_addr, reg_wdata);
  
-@@ -306,6 +344,7 @@
+@@ -331,6 +369,7 @@
      ds_accept_edges.delete();
      rx_accept_edges.delete();
      rx_accept_power.delete();
@@ -77,7 +77,7 @@
      for (int s = 0; s < 32; s++) begin
        observed_newest[s] = 0;
        for (int k = 0; k < 16; k++) begin
-@@ -365,6 +404,7 @@
+@@ -390,6 +429,7 @@
      int latency;
      real rx_power;
      real residual_power;
@@ -85,7 +85,7 @@
      if (ds_out_valid === 1'b1) begin
        s = ds_out_subband;
        observed_newest[s] = (observed_newest[s] + 1) % 16;
-@@ -378,14 +418,20 @@
+@@ -403,14 +443,20 @@
      end
      if (ec_out_valid === 1'b1) begin
        rx_power = 0.0;
@@ -107,7 +107,7 @@
          window_rx_power += rx_power;
          window_residual_power += residual_power;
          window_samples++;
-@@ -516,8 +562,8 @@
+@@ -577,8 +623,8 @@
        sample.q = 12'($urandom);
      end
      else if (receive_source == RECEIVE_CONSTANT) begin
@@ -118,7 +118,7 @@
      end
      else if (receive_source == RECEIVE_SWEEP) begin
        sample.i = 12'(sweep_residual());
-@@ -538,9 +584,40 @@
+@@ -599,9 +645,40 @@
        sample.i = 12'(clip12(sum_i + random_range(-noise_amplitude, noise_amplitude)));
        sample.q = 12'(clip12(sum_q + random_range(-noise_amplitude, noise_amplitude)));
      end
@@ -159,7 +159,7 @@
    // Draw an echo channel per subband
    function automatic void draw_echo(real strength, real decay);
      real angle;
-@@ -776,6 +853,9 @@
+@@ -889,6 +966,9 @@
               model.saturated_dither, model.saturated_magnitudes);
      $display("%s: correlator updates %0d, skipped %0d, level events %0d, repeats %0d",
               test_name, model.correlator_updates, model.skipped_updates, model.level_events, model.repeats);
@@ -169,7 +169,7 @@
    endfunction
  
    // Set every gain and step size in manual mode
-@@ -803,6 +883,11 @@
+@@ -916,6 +996,11 @@
      noise_amplitude = 2;
      receive_source = RECEIVE_ECHO;
      rx_offset = 5;
@@ -181,7 +181,7 @@
      start_traffic(TRAFFIC_ROUND_ROBIN);
      traffic_start_ns = $realtime;
      measure_throughput = 1;
-@@ -834,6 +919,8 @@
+@@ -947,6 +1032,8 @@
        fail($sformatf("echo not cancelled: %0.1f dB at start, %0.1f dB at end", start_db, final_db));
      if (model.level_events == 0)
        fail("the level controller never acted");
@@ -190,7 +190,7 @@
    endtask
  
    // Sweep the offset between the streams
-@@ -945,7 +1032,8 @@
+@@ -1058,7 +1145,8 @@
        fail($sformatf("residual not bounded after quiet then loud: %0.1f dB", loud_db));
  
      // Saturate MAG: steer every downstream sample with dither sign 1 to subband 12, so that its
@@ -200,7 +200,7 @@
      register_write(ADDR_CTRL, 16'h000e);
      register_write(ADDR_MU + 12, 0);
      register_write(ADDR_GAIN + 12, 100);
-@@ -1304,7 +1392,7 @@
+@@ -1417,7 +1505,7 @@
  
      // Drop a downstream sample at C - 1 to C + 3
      for (int offset = -1; offset <= 3; offset++) begin
@@ -209,7 +209,7 @@
        plan_access(raise_at, capture);
        core_cycles(1);
        first_edge = model.edge_count + 1;
-@@ -1318,7 +1406,7 @@
+@@ -1431,7 +1519,7 @@
        if (value != ((offset <= 0) ? 1 : 0))
          fail($sformatf("STATUS read 0x%04h with a drop at C + %0d", value, offset));
      end
@@ -218,7 +218,7 @@
  
      // Accept a loud downstream sample at C - 5 to C - 1
      for (int offset = -5; offset <= -1; offset++) begin
-@@ -1373,7 +1461,7 @@
+@@ -1486,7 +1574,7 @@
        script_at(0, gap, 4, 200, -200);
        run_script();
        register_expect(ADDR_STATUS, gap < 8 ? 16'h0001 : 16'h0000);
@@ -227,7 +227,7 @@
      end
      $display("hazards: downstream overrun done");
  
-@@ -1383,7 +1471,7 @@
+@@ -1496,7 +1584,7 @@
        script_at(1, gap, 6, 200, -200);
        run_script();
        register_expect(ADDR_STATUS, gap < 8 ? 16'h0002 : 16'h0000);
@@ -236,7 +236,7 @@
      end
      $display("hazards: receive overrun done");
  
-@@ -1394,7 +1482,7 @@
+@@ -1507,7 +1595,7 @@
        script_at(1, gap + 21, 7, 5, 6);
        run_script();
        register_expect(ADDR_STATUS, gap <= 20 ? 16'h0004 : 16'h0000);
@@ -245,7 +245,7 @@
      end
      $display("hazards: repeats done, %0d repeats", model.repeats);
  
-@@ -1419,7 +1507,7 @@
+@@ -1532,7 +1620,7 @@
      register_access(0, ADDR_STATUS, 0, value);
      if (value[WRITE_IGNORED])
        fail("a manual mode write was flagged as ignored");
@@ -254,7 +254,7 @@
      register_write(ADDR_GAIN + 31, 16'hff00);
      register_expect(ADDR_GAIN + 31, 16'h0000);
      traffic_mode = TRAFFIC_OFF;
-@@ -1429,11 +1517,11 @@
+@@ -1542,11 +1630,11 @@
      // Clear status while the same bit sets at the commit edge, or one edge before
      for (int margin = 2; margin <= 3; margin++) begin
        fork
@@ -268,7 +268,7 @@
      end
      $display("hazards: status clear against a set at the same edge done, %0d clears met a set", model.status_meetings);
  
-@@ -1738,6 +1826,10 @@
+@@ -1851,6 +1939,10 @@
        seen_one[s] = 0;
        seen_zero[s] = 0;
      end
@@ -279,7 +279,7 @@
      receive_source = RECEIVE_SUBBAND;
      rx_enabled = 1;
      spanned = 0;
-@@ -1840,6 +1932,273 @@
+@@ -1953,6 +2045,273 @@
      print_saturations();
    endtask
  
@@ -553,7 +553,7 @@
    // Enter a mode under both resets and release them at their minimum lengths
    task automatic reset_into_mode(bit mode);
      wait_clear_of_edges();
-@@ -1884,7 +2243,7 @@
+@@ -1997,7 +2356,7 @@
      if (first_cycle_samples != 3)
        fail($sformatf("%s: samples offered at the first edge after readiness were not both accepted", name));
      register_expect(ADDR_STATUS, 16'h0003);
@@ -562,7 +562,7 @@
      $display("test mode: %s, release at edge %0d, ready at edge %0d", name, model.release_edge, model.ready_edge);
    endtask
  
-@@ -2015,7 +2374,15 @@
+@@ -2279,7 +2638,15 @@
      readiness_value = 0;
      readiness_read_done = 0;
      first_cycle_samples = 0;
@@ -578,10 +578,10 @@
        quiet[s] = 0;
        rx_full_scale[s] = 0;
        subband_rx_i[s] = 0;
-@@ -2074,6 +2441,7 @@
-       "normalization": test_normalization();
+@@ -2339,6 +2706,7 @@
        "levels": test_levels();
        "test_mode": test_test_mode();
+       "closed_loop": test_closed_loop();
 +      "clip": test_clip();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
