@@ -4,8 +4,8 @@ Design review
 The design review of the plan found DR-1 to DR-9, each shown on a concrete
 case. A second reading of the plan and the requirements added three cases
 (SR-1 to SR-3), and the review of the staged register read after RTL freeze
-added SR-4. The review of engineering change 1, the receive clip hold of
-release 1.3, found EC-1 to EC-5, and the work on its ECO added EC-6. Each row gives the failing case, its severity, the fix, and
+added SR-4. The review of engineering change 1, the receive clip hold,
+found EC-1 to EC-5, and the work on its ECO added EC-6. Each row gives the failing case, its severity, the fix, and
 the test or run that covers it, with the state after run ``seventh_route``
 (release 1.2) where a layout run decides it.
 
@@ -96,7 +96,7 @@ the test or run that covers it, with the state after run ``seventh_route``
    * - EC-4
      - With the document change inside the patch, the interface description would still list ``STATUS`` bits 0 to 4 and unused bits as 0, so a testbench written from it fails at the first ``STATUS`` read after a clipped sample (0x0020).
      - serious
-     - Documents are not frozen. The interface description and the specification describe release 1.3 in place and say what release 1.2 lacks. Only RTL, model, testbench, run list and proofs are patches.
+     - Documents are not frozen. The interface description and the specification describe the clip hold in place, with ``STATUS`` bit 5, and say which releases lack it. Only RTL, model, testbench, run list and proofs are patches.
      - bench run ``clip`` of the patched copy, written from the interface description (each full-scale code on I and Q alone at full rate, due and not-due passes with the schedule after them, a repeat, a due pass on a full queue, ``RX_CLIP`` set and cleared at one edge, a core reset in traffic, ``AUTO`` 0 and 1); it and five other runs fail on the release 1.2 RTL
    * - EC-5
      - Minor items: the window still holds 2^WIN updates and closes one update later; the goals need numbers; the except list needs one reason that covers every entry; the change's configuration cannot include the release one; the requests that meet need rows for a clipped repeat and a clipped due pass on a full queue.

@@ -25,8 +25,9 @@ Placing the block
 -----------------
 
 Signal pins sit on the north, west and east edges, none on the south edge.
-North pins are on Metal2, west and east pins on Metal3, each 0.20 um wide
-along the edge and 1.00 um deep. The block uses Metal1 to Metal5 for signals
+North signal pins are on Metal2, west and east pins on Metal3, each 0.20 um
+wide along the edge and 1.00 um deep. The clock pins ``clk_core`` and
+``clk_reg`` are on Metal4, 0.40 um wide and 1.00 um deep. The block uses Metal1 to Metal5 for signals
 and Metal5 and TopMetal1 for its grid. TopMetal2 is empty over the whole
 block and belongs to the chip, and you must not route chip signals on
 TopMetal1 or below over it.
@@ -65,9 +66,9 @@ Clocks and port timing
 
 ``clk_core`` (7.27 ns, 137.5 MHz) and ``clk_reg`` (40 ns, 25 MHz) are
 asynchronous to each other; both run at 50 ns in scan shift. Both pins are on
-the north edge, on Metal2. The block's tree starts at each pin (a hand-built
-trunk on ``clk_core``), and the model's clock arcs count from the pin, so
-your tree's slew at the pin adds to them.
+the north edge, on Metal4 and 0.40 um wide. The block's tree starts at each
+pin (a hand-built trunk on ``clk_core``), and the model's clock arcs count
+from the pin, so your tree's slew at the pin adds to them.
 
 Every input and every output is registered at its port. The port budgets of
 the constraints count from the mean clock arrival at the block's registers
@@ -240,8 +241,8 @@ Test
 
 ``test_mode`` and ``scan_en`` must be tied low in function. In scan shift both
 are high, the clock gates are held open, and nine chains run from
-``scan_in[i]`` to ``scan_out[i]``: eight on ``clk_core`` (964 or 965
-flip-flops each) and one on ``clk_reg`` (50). No chain crosses a clock
+``scan_in[i]`` to ``scan_out[i]``: eight on ``clk_core`` (974 flip-flops
+each, 975 on chains 3 and 7) and one on ``clk_reg`` (50), 7,844 in all. No chain crosses a clock
 domain, and the four synchronizer first stages are not on a chain.
 ``make scan-flush`` shifts a pattern through every chain of the final netlist.
 Each SRAM's ``A_DLY`` and ``B_DLY`` are tied to 1, as its datasheet asks, and

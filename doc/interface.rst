@@ -97,8 +97,11 @@ no pass. Its output is ``4 r``, the receive sample scaled to 14 bits, 14
 cycles later as usual. It updates no tap and no integrator, and sets
 ``RX_REPEAT``.
 
-A receive sample is full scale when it is accepted with I or Q at -2048 or
-+2047, the limits to which the analysis filter bank saturates on overload.
+Releases 1.2 and 1.3 take a full-scale receive sample like any other, and
+read ``STATUS`` bit 5 as 0. The receive clip hold, engineering change 1, is
+specified here and in the specification but is not in a release yet. With
+it, a receive sample is full scale when it is accepted with I or Q at -2048
+or +2047, the limits to which the analysis filter bank saturates on overload.
 Such a sample cannot be trusted to adapt the filter, so its pass runs with a
 step size of 0. Its cancelled sample leaves 14 cycles later with the usual
 value, every tap of the subband is written back unchanged, and its correlator
@@ -110,9 +113,6 @@ still holds 2^WIN updates, closes one update (two samples of the subband)
 later. A full-scale repeat is a repeat like any other. Every accepted
 full-scale sample, repeat or not, sets ``RX_CLIP``. A full-scale sample that
 is dropped as an overrun sets only ``RX_OVERRUN``.
-
-Release 1.2 lacks this clip hold. There, a full-scale sample adapts like any
-other and ``STATUS`` bit 5 reads 0.
 
 Registers
 ---------
@@ -142,7 +142,7 @@ listed reads 0 and ignores writes.
      - ``STATUS``
      - RW1C
      - 0x0000
-     - sticky bits: 0 ``DS_OVERRUN``, 1 ``RX_OVERRUN``, 2 ``RX_REPEAT``, 3 ``WRITE_IGNORED``, 4 ``CORR_SKIP``, 5 ``RX_CLIP``
+     - sticky bits: 0 ``DS_OVERRUN``, 1 ``RX_OVERRUN``, 2 ``RX_REPEAT``, 3 ``WRITE_IGNORED``, 4 ``CORR_SKIP``, 5 ``RX_CLIP`` (with the receive clip hold, else 0)
    * - 0x03
      - ``SKIP_COUNT``
      - RO, write clears
@@ -176,7 +176,7 @@ listed reads 0 and ignores writes.
    * - 0x09
      - ``MU_LIMITS``
      - RW
-     - 0x8001
+     - 0x8010
      - bits 7:0 ``MU_MIN``, 15:8 ``MU_MAX``
    * - 0x40 + s
      - ``GAIN[s]``
@@ -210,7 +210,15 @@ counted at the same edge makes it 1.
 While ``AUTO`` is 1 the level controller owns ``GAIN[s]`` and ``MU[s]``. A
 register write to either is then ignored and sets ``WRITE_IGNORED``. While
 ``AUTO`` is 0 only register writes change them. Writing ``AUTO`` affects the
-level events from its commit edge on.
+level events after its commit edge.
+
+``MU_MIN`` resets to 16, the reset step, so the level controller never takes
+a subband below the step that it starts with. Every tap update rounds to zero
+once the residual is about 20 log10(8 mu) dB below the downstream level
+(specification, "NLMS update"), which is 42 dB at a step of 16 and 18 dB at
+a step of 1. A ``MU_MIN`` below 16, or a ``MU[s]`` below 16 written while
+``AUTO`` is 0, can still be set, and it stops the filter short of the
+cancellation that the reset step reaches.
 
 Register handshake
 ------------------
@@ -284,16 +292,25 @@ core captures the next transfer only after it has seen that request fall, so a
 read never returns a value older than the one left by an earlier acknowledged
 write. A change at C + 2 or later is seen by the next read.
 
-A transfer from a raised ``reg_req`` to ``reg_ack`` takes about 3 ``clk_reg``
-cycles and 7 ``clk_core`` cycles.
+A transfer takes these steps:
+
+#. The second ``clk_reg`` edge that samples ``reg_req`` high raises the
+   request to the core.
+#. The core captures the transfer at C, the third ``clk_core`` edge after
+   that.
+#. ``reg_ack`` rises at the third ``clk_reg`` edge after C + 4.
+
+At 25 MHz and 137.5 MHz, ``reg_ack`` therefore rises at the fifth ``clk_reg``
+edge after the first edge that samples ``reg_req`` high, 200 ns later.
 
 Resets during a transfer:
 
 * ``rst_reg_n`` alone: the ``clk_reg`` side returns to IDLE with ``reg_ack``
-  low, and its request to the core falls. A write that the core has not yet
-  committed is dropped, since the core sees the request fall before C + 4. A
-  write committed before is kept. Either way it is whole. The acknowledge is
-  not delivered.
+  low, and its request to the core falls. A write is committed if
+  ``rst_reg_n`` asserts after edge C + 2, and dropped if it asserts earlier.
+  Either way it is whole. The acknowledge is not delivered. A request still
+  high after the reset is served again, so a write committed before the reset
+  is committed a second time.
 * ``rst_core_n`` alone: the core side returns to IDLE, the register file
   returns to its reset values, and the memory clear runs. A transfer not yet
   acknowledged is carried out once the core is ready again. An acknowledge
@@ -322,9 +339,9 @@ Where requests meet
      - no meeting: the controller does not write while ``AUTO`` is 0
    * - due correlator update while the queue is full
      - skipped, counted in ``SKIP_COUNT``, ``CORR_SKIP`` set, the subband stays due
-   * - full-scale receive sample that is also a repeat
+   * - full-scale receive sample that is also a repeat, with the receive clip hold
      - repeat: sent out as 4 r, no update, ``RX_REPEAT`` and ``RX_CLIP`` set
-   * - full-scale receive sample whose correlator update is due while the queue is full
+   * - full-scale receive sample whose correlator update is due while the queue is full, with the receive clip hold
      - dropped, not skipped: ``SKIP_COUNT`` and ``CORR_SKIP`` unchanged, the due flag cleared as if taken, ``RX_CLIP`` set
    * - status bit set and cleared at one edge
      - stays set

@@ -15,8 +15,8 @@ grade (slow corner, 1.08 V, 125 C, with OCV and a 7% late aging derate on every
 cell). The plan estimated about 31,000 standard cells. Synthesis of the RTL
 at freeze gave 49,594 (run ``second_route``), and the release netlist has
 51,454 after the change to the wide carries (``runs/synthesis_carry.rst``),
-with six SRAM macros. Release 1.3 adds the receive clip hold (below) as an
-ECO on the release 1.2 layout. Ports,
+with six SRAM macros. The receive clip hold (below) is an engineering change
+that no release carries yet. Ports,
 registers and the register handshake are specified in the interface
 description. This document gives the function, the
 timing of every state change, and the physical plan.
@@ -180,6 +180,12 @@ changes. This bounds the loop when a quiet subband becomes loud again, which
 the leaky power alone does not. P_MIN bounds the step of a subband whose
 downstream is quiet.
 
+A tap moves only when the product inside rnd_12 reaches 2048, half its step.
+S is about mu e 4096 / D and D about |x|^2, so the taps stop adapting once
+|e| falls below about |x| / (2 mu). Because e counts quarters of an LSB, that
+residual lies 20 log10(8 mu) dB below the regressor: 18 dB at mu 1, 36 dB at
+mu 8 and 42 dB at mu 16.
+
 Dither correlator
 -----------------
 
@@ -241,7 +247,11 @@ and the limits as they stand at T + 17::
 g' and mu' are computed without wrap (9-bit signed). The dither is not needed
 while the downstream is loud, so a loud subband walks its gain down. A large
 measured residual raises the gain, for a better measurement, and the step,
-for faster adaptation. g and mu are 16 after reset.
+for faster adaptation. g and mu are 16 after reset, and ``MU_MIN`` resets to
+16, so the controller never takes mu below the step that a reset subband
+starts with. A smaller ``MU_MIN`` lets a run of quiet windows walk mu down to
+where the taps stop adapting well above the residual that mu 16 reaches
+(see "NLMS update").
 
 Timing of state changes
 -----------------------
@@ -320,14 +330,16 @@ writes zeros to word a of all six macros at edge e3 + a (a = 0 to 255), so it
 ends at e258, where the core becomes ready. From e259 on the block accepts
 samples and serves register requests; before that, port inputs are ignored and
 set no status. After
-``rst_reg_n`` rises, the ``clk_reg`` side starts at the second rising edge of
-``clk_reg``.
+``rst_reg_n`` rises, the ``clk_reg`` side's synchronized reset releases at the
+second rising edge of ``clk_reg``. The side acts from the third edge, so a
+request held high through the reset is raised to the core at the fourth.
 
 While ``test_mode`` is 1 the synchronized reset is the raw reset, whatever
 ``scan_en`` is. The first rising edge of ``clk_core`` after ``rst_core_n``
 rises is then the first active one: word a is cleared at edge e1 + a, and the
-core is ready at e256 and accepts from e257. The ``clk_reg`` side starts at the
-first rising edge of ``clk_reg`` after release.
+core is ready at e256 and accepts from e257. The ``clk_reg`` side acts from
+the first rising edge of ``clk_reg`` after release, and raises a held request
+at the second.
 
 Minimum reset lengths are 2 periods of the domain's own clock: 14.6 ns for
 ``rst_core_n`` and 80 ns for ``rst_reg_n``. Assertion needs no clock. The
@@ -601,8 +613,9 @@ Receive clip hold
 
 The analysis filter bank saturates its receive outputs when the upstream
 front end overloads. A clipped sample gives a residual that is wrong by an
-unknown amount, so from release 1.3 such a sample is cancelled as usual but
-adapts nothing.
+unknown amount, so with the clip hold such a sample is cancelled as usual
+but adapts nothing. The change is specified and its ECO has run on the
+release 1.2 layout, but releases 1.2 and 1.3 do not carry it.
 
 A receive sample r is full scale when it is accepted (not dropped as an
 overrun) with I or Q at -2048 or +2047. For a full-scale sample that is not a
@@ -640,11 +653,14 @@ level controller do not change.
    * - due flag toggles, nothing queued or skipped
      - r + 15
 
-The change is made as an ECO on the signed-off layout of release 1.2. The RTL
-and scripts of release 1.2 stay as they are, so ``make signoff`` still builds
-it. The RTL, model, testbench and proof changes are patches in
-``eco/clip_hold/``, which ``make clip-src`` applies to a copy in
-``build/clip/src``. ``make clip-synth`` synthesizes the copy with the frozen
+The change is made as an ECO on the signed-off layout of release 1.2, at
+commit e02206c, whose ``make signoff`` still builds that layout. The RTL,
+model, testbench and proof changes are patches in ``eco/clip_hold/``, which
+``make clip-src`` applies to a copy in ``build/clip/src``. The patches apply
+to the release 1.3 sources too, and CI runs the copy's bench, coverage,
+mutants and proofs, but the ECO script and its layout targets
+(``eco/clip_hold/layout.mk``) serve the release 1.2 layout alone and run at
+that commit. ``make clip-synth`` synthesizes the copy with the frozen
 synthesis script: 51,471 cells against 51,454, with the four new registers
 ``pass.sample_clip``, ``pass.out_clip``, ``correlator.update_clip`` and
 ``regs.status[5]`` and no other register added or lost.

@@ -1,4 +1,6 @@
 # Privet-EC sign-off configuration of engineering change 1, receive clip hold
+# Its layout, frozen and goal items serve the ECO on the release 1.2 layout, which runs at
+# commit e02206c. On later commits only its function items run, on the patched copy.
 # The release configuration cannot be included beside this one, so its modes, macros, scan
 # insertion and crossings are repeated below and must be kept equal to it.
 
