@@ -22,7 +22,7 @@ picture: $(FLOW)/images/layout.png
 HELD_FILES := flow/held.tcl flow/held_trunk.tcl flow/held_hold.tcl flow/held_route.tcl $(STAMPS)/held_mode
 $(foreach step,cts extract final views,$(eval $(call stamp,$(step),flow/$(step).tcl $(FLOW_COMMON) $(SDC))))
 $(eval $(call stamp,route,flow/route.tcl $(HELD_FILES) $(FLOW_COMMON) $(SDC)))
-$(eval $(call stamp,eco,flow/eco.tcl flow/eco_check.tcl scripts/clock_tree_check.tcl $(HELD_FILES) $(FLOW_COMMON) $(SDC)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/held_widen.tcl flow/eco_check.tcl scripts/clock_tree_check.tcl $(HELD_FILES) $(FLOW_COMMON) $(SDC)))
 
 # The routing mode counts as a source of the route and ECO stages
 $(STAMPS)/route.sha $(STAMPS)/eco.sha: $(STAMPS)/held_mode

@@ -47,6 +47,7 @@ set slew_buffer_cell sg13g2_buf_8
 set held_routing [expr {[info exists ::env(HELD_ROUTE)] && $::env(HELD_ROUTE) eq "1"}]
 if {$held_routing} {
     source flow/held.tcl
+    source flow/held_widen.tcl
     set held_dir $out_dir/held
     file mkdir $held_dir
 }
@@ -278,7 +279,7 @@ proc route_changes {pass} {
     for {set attempt 1} {1} {incr attempt} {
         if {$::held_routing} {
             close [open $::out_dir/drc.rpt w]
-            held_route {} eco_${pass}_$attempt
+            held_route_widening {} eco_${pass}_$attempt
         } else {
             detailed_route -output_drc $::out_dir/drc.rpt -verbose 1
         }
@@ -289,7 +290,7 @@ proc route_changes {pass} {
             filler_placement $::fill_cells
             global_connect
             if {$::held_routing} {
-                held_route [held_changed_nets $pins_before] eco_${pass}_${attempt}_antenna_$round
+                held_route_widening [held_changed_nets $pins_before] eco_${pass}_${attempt}_antenna_$round
             } else {
                 detailed_route -output_drc $::out_dir/drc.rpt -verbose 1
             }
