@@ -392,16 +392,17 @@ for {set pass 1} {$pass <= $passes + $extra_passes} {incr pass} {
     # Decide what to repair
     # A setup miss beyond the ECO's reach is left to the RTL or the placement, so that the
     # stage still hands on a routed database. A pass beyond the planned ones runs only for a
-    # slew or capacitance miss.
+    # slew, capacitance or setup miss, and repairs setup by sizing alone.
     set setup_slack [sta::worst_slack -max]
     set repair_setup [expr {$setup_slack < 0 && $setup_slack >= -$setup_reach}]
     set repair_hold [expr {[sta::worst_slack -min] < $hold_margin}]
     set repair_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
-    if {$pass > $passes && !$repair_electrical} {
+    if {$pass > $passes && !$repair_electrical && !$repair_setup} {
         break
     }
     if {$pass > $passes} {
-        puts "eco: pass $pass, beyond the planned $passes, for [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses"
+        puts [format "eco: pass %d, beyond the planned %d, for %d slew and %d capacitance misses and setup slack %.3f ns" \
+            $pass $passes [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $setup_slack]
     }
     if {$setup_slack < -$setup_reach} {
         puts [format "eco: pass %d, setup misses by %.3f ns, beyond the reach of %.3f ns" $pass [expr {-$setup_slack}] $setup_reach]
