@@ -7,19 +7,16 @@ clock it and time it at the chip. Ports, registers and the handshake are in
 the interface description; the function and the timing of every state change
 are in the specification.
 
-Release 1.2 of the block is **signed off**: ``make signoff`` on commit 9b1c24d
-(run ``seventh_route``) gave SIGNOFF PASS at every level with every project
-check passing, the trunk report included, and ``signoff run --release`` gave
-SIGNOFF PASS. The views and figures below come from
-the final database of that run (see ``runs/seventh_route.rst``), unless a
-paragraph names another run. Release 1.1 passed the sign-off command but
-failed the trunk report, and is not signed off.
+Release 1.3 of the block is **not signed off yet**: ``make signoff`` on commit d759d21
+(run ``eighth_route``) passed every sign-off check but DRC, which had not ended when these notes were written, and every project check. The views and figures below come from the
+final database of that run (see ``runs/eighth_route.rst``), unless a
+paragraph names another run. Release 1.3 differs from release 1.2 in the
+reset value of ``MU_MIN`` (16, where 1.2 has 1) and in its layout, which was
+built anew from synthesis. Ports, pin positions and the outline are those of
+release 1.2.
 
-Release 1.3 adds the receive clip hold (``STATUS`` bit 5 ``RX_CLIP``, see the
-interface description) as an ECO on the release 1.2 layout, with the same
-ports, pins, outline and placement. It has not been released yet: until its
-release run has passed, the views of release 1.2 below are the hand-off, and
-the block they describe lacks the clip hold.
+The receive clip hold (``STATUS`` bit 5 ``RX_CLIP``) is in no release, so the
+block these notes describe reads that bit as 0.
 
 Placing the block
 -----------------
@@ -92,18 +89,18 @@ force (0.95 early and 1.12 late on cells, 0.95 and 1.05 on nets) and is what
 the shipped slow model holds. The column before it is the model as
 ``write_timing_model`` writes it: that command sets every derate aside, so
 its arcs are nominal and would hide 0.1 to 0.4 ns of setup, hold and
-clock-to-output at the chip. Run ``seventh_route``, written by ``make views``
+clock-to-output at the chip. Run ``eighth_route``, written by ``make views``
 to ``build/flow/views/privet_ec_port_timing.rst`` and copied here:
 
 .. include:: port_timing.rst
 
 The scan rows are timed with the functional constraints. At the fast corner the
 same table (from ``privet_ec_fast_ports.txt``) gives a hold arc of up to
-0.517 ns on the downstream inputs, 0.606 ns on the receive inputs and
-0.010 ns on the register-port inputs, with a mean ``clk_core`` arrival of
-0.803 ns without derates (0.762 ns early and 0.892 ns late with them), all
-with the derates in force unless stated (run ``seventh_route``; release 1.1
-gave 0.504, 0.592, 0.011 and 0.796 ns).
+0.513 ns on the downstream inputs, 0.625 ns on the receive inputs and
+0.007 ns on the register-port inputs, with a mean ``clk_core`` arrival of
+0.812 ns without derates (0.771 ns early and 0.902 ns late with them), all
+with the derates in force unless stated (run ``eighth_route``; release 1.2
+gave 0.517, 0.606, 0.010 and 0.803 ns).
 
 When you time the chip with the models, note that:
 
@@ -132,7 +129,7 @@ each port report ``privet_ec_CORNER_ports.txt`` (and
 counted from the clock edge at the block's pin, at the 20 fF load of the
 constraints, with the derates in force in the last column. The smallest
 figures are in the fast corner's report, ``privet_ec_fast_ports.txt``, so
-check output hold at the fast corner with them. In run ``seventh_route`` they
+check output hold at the fast corner with them. In run ``eighth_route`` they
 are:
 
 .. list-table::
@@ -144,24 +141,24 @@ are:
      - Latest, as in ``privet_ec_fast.lib`` (ns)
    * - dithered out (``ds_out_*``)
      - ``clk_core``
-     - 0.959
-     - 1.267
+     - 0.964
+     - 1.266
    * - cancelled out (``ec_out_*``)
      - ``clk_core``
-     - 0.947
-     - 1.401
+     - 0.959
+     - 1.390
    * - register port out (``reg_ack``, ``reg_rdata``)
      - ``clk_reg``
-     - 0.385 (``reg_rdata[3]`` falling)
-     - 0.611
+     - 0.393 (``reg_ack`` falling)
+     - 0.622
    * - ``scan_out[0:7]``
      - ``clk_core``
-     - 1.004
-     - 1.374
+     - 0.992
+     - 1.373
    * - ``scan_out[8]``
      - ``clk_reg``
-     - 0.441
-     - 0.552
+     - 0.402
+     - 0.497
 
 Each release run writes these figures anew, so take them from that run's
 ``privet_ec_fast_ports.txt``. The shift reports give the same minimum within
@@ -194,11 +191,12 @@ pin, so the model holds no period.
 
 In shift the reset synchronizers are bypassed, so the reset ports meet their
 registers without the synchronizer stages. That is the only difference from
-the functional models. At slow the setup arc of ``rst_core_n`` is 3.156 ns
-(-0.473 ns in ``func``) and that of ``rst_reg_n`` 2.696 ns (0.686 ns in
+the functional models. At slow the setup arc of ``rst_core_n`` is 2.973 ns
+(-0.710 ns in ``func``) and that of ``rst_reg_n`` 2.491 ns (0.690 ns in
+``func``). The hold arc of ``rst_core_n`` is 1.223 ns (1.184 ns in
 ``func``), and ``rst_core_n`` gains setup and hold arcs for its falling
 edge. Every other arc equals the functional model's within 1 ps at every
-corner (run ``seventh_route``).
+corner (run ``eighth_route``).
 
 Port budgets
 ------------
@@ -325,23 +323,24 @@ into ``build/flow/views``, checks each one and fails on a broken view.
      - all
      - the table above, compared with ``doc/pin_map.rst``
 
-The logic netlist leaves out the 231 antenna diodes, whose input pins the SPEF
+The logic netlist leaves out the 207 antenna diodes, whose input pins the SPEF
 still names, so a timer reading both warns about them and leaves out their
 small pin capacitance.
 
 What was run
 ------------
 
-On the final database of run ``seventh_route``, ``make views`` wrote and passed
+On the final database of run ``eighth_route``, ``make views`` wrote and passed
 every view above, the shift models included, and ``make views-faults`` saw each
 check fail on its broken copy. The slow, typical and fast models agree with ``write_timing_model``
 within 0.1 ps on every check and clock arc and within 4 ps on the output
 tables when the derates are set aside (measured on the final database of run
-``second_route``, where the view scripts were written), which shows that the
-block session reads each arc as the tool does. The trunk report of the release
-database passes 424 of 424 trunk nets: none has wire below Metal4 beyond the
-1 um landing, and the smallest space is the rule's 0.42 um (release 1.1 had 238
-of 424 with such wire).
+``second_route``, where the view scripts were written; the slow output
+tables of run ``eighth_route`` differ by up to 4.7 ps in its view logs), which
+shows that the block session reads each arc as the tool does. The trunk report of the release
+database passes all 427 trunk nets, 424 on ``clk_core`` and 3 on ``clk_reg``,
+against 424 in release 1.2. None has wire below Metal4 beyond the 1 um
+landing, and the smallest space is the rule's 0.42 um.
 
 The shift models were first written on the final database of the ECO and
 final stages of commit 54213ef, rerun on the routed database of run

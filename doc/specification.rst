@@ -13,9 +13,10 @@ subband's dither gain and step size.
 The block is one flat level, ``privet_ec``, on IHP SG13G2 at the long-life
 grade (slow corner, 1.08 V, 125 C, with OCV and a 7% late aging derate on every
 cell). The plan estimated about 31,000 standard cells. Synthesis of the RTL
-at freeze gave 49,594 (run ``second_route``), and the release netlist has
+at freeze gave 49,594 (run ``second_route``). The release 1.2 netlist has
 51,454 after the change to the wide carries (``runs/synthesis_carry.rst``),
-with six SRAM macros. The receive clip hold (below) is an engineering change
+and the release 1.3 netlist 51,465 (run ``eighth_route``), with six SRAM
+macros. The receive clip hold (below) is an engineering change
 that no release carries yet. Ports,
 registers and the register handshake are specified in the interface
 description. This document gives the function, the
@@ -661,7 +662,7 @@ to the release 1.3 sources too, and CI runs the copy's bench, coverage,
 mutants and proofs, but the ECO script and its layout targets
 (``eco/clip_hold/layout.mk``) serve the release 1.2 layout alone and run at
 that commit. ``make clip-synth`` synthesizes the copy with the frozen
-synthesis script: 51,471 cells against 51,454, with the four new registers
+synthesis script: on the release 1.2 sources, 51,471 cells against 51,454, with the four new registers
 ``pass.sample_clip``, ``pass.out_clip``, ``correlator.update_clip`` and
 ``regs.status[5]`` and no other register added or lost.
 

@@ -265,6 +265,16 @@ cells only; the six macros add 526,766 um2.
      - 0
      - 0 (sign-off DRC and routing)
      - 1.1023e6 (sign-off's cell area)
+   * - ``eighth_route``
+     - 5100abf
+     - final layout and full sign-off (release 1.3), new layout from the
+       step floor mend
+     - 0.125
+     - 0.0
+     - 0.094 (fast)
+     - 0
+     - sign-off routing 6 of 6; DRC not ended
+     - see sign-off (sign-off's cell area)
 
 The record of each run is the ``.rst`` file of its name; ``eco_gate_buffers``,
 ``eco_fixed_trunk``, ``eco_first_route_fixed``, ``held_eco`` and ``eco_extra_pass`` are in ``eco_trials.rst``, and
@@ -272,6 +282,7 @@ The record of each run is the ``.rst`` file of its name; ``eco_gate_buffers``,
 compares the placement estimate with extraction on the third routed database.
 The RTL column names the commit of the RTL; run ``fourth_route`` ran its flow
 at commit c5518bf, run ``fifth_route`` at 4c787f7 and run ``seventh_route``
-at 9b1c24d. ``clip_trial`` and its second ECO run are in ``clip_trial.rst``.
+at 9b1c24d and run ``eighth_route`` at d759d21. ``clip_trial`` and its
+second ECO run are in ``clip_trial.rst``.
 ``signoff.csv`` holds
 the figures of each full sign-off run, written by ``signoff run --record``.
