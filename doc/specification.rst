@@ -182,8 +182,8 @@ the leaky power alone does not. P_MIN bounds the step of a subband whose
 downstream is quiet.
 
 A tap moves only when the product inside rnd_12 reaches 2048, half its step.
-S is about mu e 4096 / D and D about |x|^2, so the taps stop adapting once
-|e| falls below about |x| / (2 mu). Because e counts quarters of an LSB, that
+S is about mu e 4096 / D and D about ``|x|^2``, so the taps stop adapting
+once ``|e|`` falls below about ``|x| / (2 mu)``. Because e counts quarters of an LSB, that
 residual lies 20 log10(8 mu) dB below the regressor: 18 dB at mu 1, 36 dB at
 mu 8 and 42 dB at mu 16.
 
