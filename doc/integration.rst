@@ -7,8 +7,10 @@ clock it and time it at the chip. Ports, registers and the handshake are in
 the interface description; the function and the timing of every state change
 are in the specification.
 
-Release 1.3 of the block is **not signed off yet**: ``make signoff`` on commit d759d21
-(run ``eighth_route``) passed every sign-off check but DRC, which had not ended when these notes were written, and every project check. The views and figures below come from the
+Release 1.3 of the block is **signed off**: ``make signoff`` on commit
+d759d21 (run ``eighth_route``) gave SIGNOFF PASS with every project check
+passing, the trunk report included. ``signoff run --release`` has not been
+run on it. The views and figures below come from the
 final database of that run (see ``runs/eighth_route.rst``), unless a
 paragraph names another run. Release 1.3 differs from release 1.2 in the
 reset value of ``MU_MIN`` (16, where 1.2 has 1) and in its layout, which was
@@ -349,7 +351,7 @@ and passed all six models (1,654 values of 574 arcs in each shift model equal
 the block's derated timing), and ``make views-faults`` saw the shift model's
 check fail on a changed arc and on a model of the wrong mode, and the
 port-budget script fail on a missing sign-off report and on an unreadable
-slack. ``make port-budgets`` on the sign-off run of run ``seventh_route`` gave
+slack. ``make port-budgets`` on the sign-off run of run ``eighth_route`` gave
 the port-budget rows of the README.
 
 Not yet run: a chip session that places

@@ -273,8 +273,8 @@ cells only; the six macros add 526,766 um2.
      - 0.0
      - 0.094 (fast)
      - 0
-     - sign-off routing 6 of 6; DRC not ended
-     - see sign-off (sign-off's cell area)
+     - 0 (sign-off DRC and routing)
+     - 1.1020e6 (sign-off's cell area)
 
 The record of each run is the ``.rst`` file of its name; ``eco_gate_buffers``,
 ``eco_fixed_trunk``, ``eco_first_route_fixed``, ``held_eco`` and ``eco_extra_pass`` are in ``eco_trials.rst``, and

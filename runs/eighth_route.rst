@@ -160,14 +160,14 @@ Sign-off
 --------
 
 ``make signoff`` ran the views, the project's checks and their faults beside
-``signoff run signoff/privet_ec.toml -j 8 --record``. ``signoff run
---release`` was not run on this build: its ``record`` check compares with the
-figures that the full run writes, so it must follow that run, and the
-session had no time left for it.
+``signoff run signoff/privet_ec.toml -j 8 --record``, and exited without
+error. ``signoff run --release`` was not run on this build: its ``record``
+check compares with the figures that the full run writes, so it must follow
+that run, and the session had no time left for it.
 
 Verdict::
 
-    make signoff:  no verdict yet: DRC still running when this record was written; 27 checks passed
+    make signoff:  SIGNOFF PASS privet_ec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +187,7 @@ Verdict::
      - 6 of 6, 1 of 1
    * - DRC
      - 3 of 3, 4,186 s
-     - sign-off routing 6 of 6; DRC not ended
+     - 3 of 3, 5,455 s
    * - LVS
      - 11 of 11
      - 11 of 11
@@ -196,7 +196,10 @@ Verdict::
      - 15 of 15, 22 of 22 (the new run ``closed_loop`` in both)
    * - every other check
      - pass
-     - pass (design 14, size 2, structure 6, equiv 6, placement 3, grid 7, crossings 5, coverage 3, power 4, macros 11, rtl 6, parasitics 3, corners 12, constrained 19, exceptions 3, sdc 23, ir 2, mutants 2, clocks 16)
+     - pass (design 14, size 2, structure 6, equiv 6, placement 3, grid 7,
+       crossings 5, coverage 3, power 4, macros 11, rtl 6, parasitics 3,
+       corners 12, constrained 19, exceptions 3, sdc 23, ir 2, mutants 2,
+       clocks 16, goals 6)
 
 The project's checks in the same run, each with its verdict line:
 
@@ -227,7 +230,8 @@ The project's checks in the same run, each with its verdict line:
      - PASS: no TopMetal2 shape; 191 signal pins and 2 supply strap sets
        mapped, the pin map equal to release 1.2's; 11 view checks
    * - port budgets
-     - not run: it reads the finished sign-off report
+     - PASS: 6 interfaces at 3 corners of ``func``; receive in 0.125 ns
+       setup and 0.094 ns hold
    * - fault demonstrations
      - 19 of 19 checks seen to fail on their broken inputs
 
