@@ -202,9 +202,10 @@ listed reads 0 and ignores writes.
 A register write takes effect at the core edge at which it is committed (see
 below), for ``GAIN[s]`` and ``MU[s]`` too. A status bit is set, and
 ``SKIP_COUNT`` counts, at the edge after the event that sets it (a dropped
-sample at its edge d or r, a repeat or a full-scale sample at its edge r, a
-skip at r + 15, an ignored write at its commit edge). ``STATUS`` clears the bits written as 1; a bit set
-at the same edge stays set. A write of any value clears ``SKIP_COUNT``; a skip
+sample at its edge d or r, a repeat at its edge r, a full-scale sample at its
+edge r with the receive clip hold, a skip at r + 15, an ignored write at its
+commit edge). ``STATUS`` clears the bits written as 1; a bit set at the same
+edge stays set. A write of any value clears ``SKIP_COUNT``; a skip
 counted at the same edge makes it 1.
 
 While ``AUTO`` is 1 the level controller owns ``GAIN[s]`` and ``MU[s]``. A

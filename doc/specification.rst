@@ -204,9 +204,9 @@ decides:
 * due, and the queue is full: the update is skipped, ``SKIP_COUNT`` counts
   it, ``CORR_SKIP`` is set and the flag stays set.
 
-A full-scale receive sample changes this decision (see "Receive clip
-hold"). In round-robin order subband s therefore updates on its samples m
-with s + m even. The queue holds one update: the subband, the residual e and the 16
+With the receive clip hold, a full-scale receive sample changes this
+decision (see "Receive clip hold"). In round-robin order subband s therefore
+updates on its samples m with s + m even. The queue holds one update: the subband, the residual e and the 16
 dither signs c_k of the pass's regressor.
 
 The engine takes the queued update when it is idle, or in the last cycle of
