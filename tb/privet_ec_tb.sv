@@ -2220,7 +2220,16 @@ module privet_ec_tb;
   endtask
 
   // Main sequence
-  initial begin
+  // Whether this run's +test names the test; a run without +test runs the workload
+  function automatic bit run_selected(string name);
+    string chosen;
+    if (!$value$plusargs("test=%s", chosen))
+      chosen = "workload";
+    return chosen == name;
+  endfunction
+
+  // Set the bench up and reset the block, ahead of every test
+  task automatic begin_run();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     seed = 1;
@@ -2325,22 +2334,92 @@ module privet_ec_tb;
     rst_reg_n = 1;
     wait_ready();
     register_expect(ADDR_ID, 16'hec10);
+  endtask
 
-    // Run the selected test
-    case (test_name)
-      "workload": test_workload();
-      "offsets": test_offsets();
-      "saturation": test_saturation();
-      "register_resets": test_register_resets();
-      "traffic_resets": test_traffic_resets();
-      "hazards": test_hazards();
-      "random": test_random();
-      "normalization": test_normalization();
-      "levels": test_levels();
-      "test_mode": test_test_mode();
-      "closed_loop": test_closed_loop();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+  // Run the selected test, each test in a process of its own
+  // The bench compiler inlines every task into the process that calls it, so a single
+  // process that called every test compiled to one C++ function of about 160,000 lines,
+  // which took most of the bench's build time. A process for each test gives a function
+  // for each test.
+  initial if (run_selected("workload")) begin
+    begin_run();
+    test_workload();
+    finish_run();
+  end
+
+  initial if (run_selected("offsets")) begin
+    begin_run();
+    test_offsets();
+    finish_run();
+  end
+
+  initial if (run_selected("saturation")) begin
+    begin_run();
+    test_saturation();
+    finish_run();
+  end
+
+  initial if (run_selected("register_resets")) begin
+    begin_run();
+    test_register_resets();
+    finish_run();
+  end
+
+  initial if (run_selected("traffic_resets")) begin
+    begin_run();
+    test_traffic_resets();
+    finish_run();
+  end
+
+  initial if (run_selected("hazards")) begin
+    begin_run();
+    test_hazards();
+    finish_run();
+  end
+
+  initial if (run_selected("random")) begin
+    begin_run();
+    test_random();
+    finish_run();
+  end
+
+  initial if (run_selected("normalization")) begin
+    begin_run();
+    test_normalization();
+    finish_run();
+  end
+
+  initial if (run_selected("levels")) begin
+    begin_run();
+    test_levels();
+    finish_run();
+  end
+
+  initial if (run_selected("test_mode")) begin
+    begin_run();
+    test_test_mode();
+    finish_run();
+  end
+
+  initial if (run_selected("closed_loop")) begin
+    begin_run();
+    test_closed_loop();
+    finish_run();
+  end
+
+  initial if (!run_selected("workload") &&
+               !run_selected("offsets") &&
+               !run_selected("saturation") &&
+               !run_selected("register_resets") &&
+               !run_selected("traffic_resets") &&
+               !run_selected("hazards") &&
+               !run_selected("random") &&
+               !run_selected("normalization") &&
+               !run_selected("levels") &&
+               !run_selected("test_mode") &&
+               !run_selected("closed_loop")) begin
+    begin_run();
+    fail($sformatf("unknown test %s", test_name));
     finish_run();
   end
 

@@ -1,5 +1,5 @@
---- a/tb/privet_ec_tb.sv	2026-12-26 23:09:10.492342367 +0000
-+++ b/tb/privet_ec_tb.sv	2026-12-26 23:09:10.494728914 +0000
+--- a/tb/privet_ec_tb.sv	2026-12-27 16:53:44.086412638 +0000
++++ b/tb/privet_ec_tb.sv	2026-12-27 16:53:44.394876046 +0000
 @@ -22,6 +22,16 @@
    localparam int RECEIVE_SWEEP = 4;
    localparam int RECEIVE_SUBBAND = 5;
@@ -562,7 +562,7 @@
      $display("test mode: %s, release at edge %0d, ready at edge %0d", name, model.release_edge, model.ready_edge);
    endtask
  
-@@ -2279,7 +2638,15 @@
+@@ -2288,7 +2647,15 @@
      readiness_value = 0;
      readiness_read_done = 0;
      first_cycle_samples = 0;
@@ -578,11 +578,26 @@
        quiet[s] = 0;
        rx_full_scale[s] = 0;
        subband_rx_i[s] = 0;
-@@ -2339,6 +2706,7 @@
-       "levels": test_levels();
-       "test_mode": test_test_mode();
-       "closed_loop": test_closed_loop();
-+      "clip": test_clip();
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
+@@ -2406,6 +2773,12 @@
+     finish_run();
+   end
+ 
++  initial if (run_selected("clip")) begin
++    begin_run();
++    test_clip();
++    finish_run();
++  end
++
+   initial if (!run_selected("workload") &&
+                !run_selected("offsets") &&
+                !run_selected("saturation") &&
+@@ -2416,7 +2789,8 @@
+                !run_selected("normalization") &&
+                !run_selected("levels") &&
+                !run_selected("test_mode") &&
+-               !run_selected("closed_loop")) begin
++               !run_selected("closed_loop") &&
++               !run_selected("clip")) begin
+     begin_run();
+     fail($sformatf("unknown test %s", test_name));
      finish_run();
