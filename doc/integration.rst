@@ -9,9 +9,9 @@ are in the specification.
 
 Release 1.3 of the block is **signed off**: ``make signoff`` on commit
 d759d21 (run ``eighth_route``) gave SIGNOFF PASS with every project check
-passing, the trunk report included. ``signoff run --release`` has not been
-run on it. The views and figures below come from the
-final database of that run (see ``runs/eighth_route.rst``), unless a
+passing, the trunk report included, and ``signoff run --release`` on the
+same build gave SIGNOFF PASS (30 passed). The views and figures below come
+from the final database of that run (see ``runs/eighth_route.rst``), unless a
 paragraph names another run. Release 1.3 differs from release 1.2 in the
 reset value of ``MU_MIN`` (16, where 1.2 has 1) and in its layout, which was
 built anew from synthesis. Ports, pin positions and the outline are those of

@@ -267,8 +267,8 @@ cells only; the six macros add 526,766 um2.
      - 1.1023e6 (sign-off's cell area)
    * - ``eighth_route``
      - 5100abf
-     - final layout and full sign-off (release 1.3), new layout from the
-       step floor mend
+     - final layout, full sign-off and ``--release`` (release 1.3), new
+       layout from the step floor mend
      - 0.125
      - 0.0
      - 0.094 (fast)

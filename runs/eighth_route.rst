@@ -161,13 +161,22 @@ Sign-off
 
 ``make signoff`` ran the views, the project's checks and their faults beside
 ``signoff run signoff/privet_ec.toml -j 8 --record``, and exited without
-error. ``signoff run --release`` was not run on this build: its ``record``
-check compares with the figures that the full run writes, so it must follow
-that run, and the session had no time left for it.
+error. ``signoff run signoff/privet_ec.toml --release -j 8`` then ran on the
+same build folder, from a new clone at commit e8aaa87 placed beside the
+locked limits. The commits from d759d21 to e8aaa87 change only the README,
+``doc/`` and ``runs/`` (``runs/signoff.csv`` as the full run's ``--record``
+wrote it), and no file that a stage reads, so the build is that of d759d21
+(the ECO stage's content stamp, recomputed at e8aaa87, equals the one that
+built it). The
+``record`` check compared the run's figures with ``runs/signoff.csv`` as the
+full run wrote it: 23 of 23 within 2%. Its DRC (3 of 3, 2,084 s) left out the
+kit's extra rules, which sign-off skips for a release of over 10,000 cells;
+the full run's DRC ran them.
 
-Verdict::
+Verdicts::
 
     make signoff:  SIGNOFF PASS privet_ec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    --release:     SIGNOFF PASS privet_ec: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1

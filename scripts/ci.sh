@@ -27,8 +27,10 @@ $(tail -n 25 "$log_dir/$name.log")"
 
 # Lanes and cores
 # Four lanes share the 15 cores. The function runs take 4 and 8, mostly for their mutant
-# simulations, the change's more since its bench takes longer, the flow 8 (openroad's pinned threads) and then two bench fault builds at a time, and the
-# proofs 1. For the flow's first minutes this asks for a few threads more than the cores.
+# simulations, the change's more since its bench takes longer, the flow 8 (openroad's pinned
+# threads), and the proofs 1. For the flow's first minutes this asks for a few threads more
+# than the cores. The three bench fault builds, 4 threads each, start once the flow and its
+# early sign-off have ended, by when the function runs have ended too.
 # Steps that write the same build folder stay in one lane.
 
 # Flow through placement, then constraints and taps on the placed database, then the bench
@@ -38,7 +40,8 @@ flow_lane() {
     step signoff-early signoff run signoff/privet_ec.toml --early build/flow/7_stitch.odb \
         --out build/signoff/ci_early -j 2
     step normalization-fault make normalization-fault &
-    { step read-timing-fault make read-timing-fault; step closed-loop-fault make closed-loop-fault; } &
+    step read-timing-fault make read-timing-fault &
+    step closed-loop-fault make closed-loop-fault &
     wait
 }
 
