@@ -315,6 +315,32 @@ The last column is ``make closed-loop-fault``, which fails as it should by
 27.4 to 28.8 dB. Residuals are the mean of e_I^2 + e_Q^2 at ``ec_out`` over
 each subband's last 300 of 3,000 passes, in units of 1/16 LSB^2.
 
+Rebuild from an empty build folder
+----------------------------------
+
+The release's layout was built over three commits (the route stage at
+5100abf, the ECO stage again at cd7e21b and d759d21). To show that the
+committed files rebuild it in one pass, ``make signoff`` ran again in a
+fresh clone at commit cf04a9e placed beside the locked limits, with
+``build/`` a link to an empty folder, at 8 threads. Since d759d21 that
+commit changes the bench's structure (each test in a process of its own),
+CI and documents, and no input of a layout stage.
+
+* It ended after 207 min 58 s without error: SIGNOFF PASS, 29 passed (not
+  applicable: frozen, rebuilt, levels, faults, record), every project check
+  passing and each of the 19 fault demonstrations failing as it should.
+* Every stage repeated its figures. The route stage's and the final
+  database (``route/privet_ec.odb``, ``final/privet_ec.odb``) are byte for
+  byte those of ``eighth_route``. The GDS has the same 9,234,307 records,
+  and the only ones that differ are the dates in its library and 342
+  structure headers (a record-by-record comparison of the two files).
+* The sign-off's figures equal those of the full run of ``eighth_route``,
+  apart from the bench's simulation wall time. ``--record`` rewrote
+  ``runs/signoff.csv`` with no change.
+* Sign-off's bench took 524 s against 1,942 s, and mutants 1,039 s against
+  2,799 s, since the bench now builds in about a sixth of the time. DRC with
+  the kit's extra rules took 4,584 s.
+
 Not checked here: density, which sign-off's DRC does not check, and the
 inside of the SRAMs in DRC and LVS (the kit's black boxes).
 
