@@ -340,6 +340,10 @@ CI and documents, and no input of a layout stage.
 * Sign-off's bench took 524 s against 1,942 s, and mutants 1,039 s against
   2,799 s, since the bench now builds in about a sixth of the time. DRC with
   the kit's extra rules took 4,584 s.
+* ``signoff run signoff/privet_ec.toml --release -j 8`` then ran on that
+  build: SIGNOFF PASS, 30 passed (not applicable: frozen, rebuilt, levels,
+  faults), ``record`` 23 of 23, DRC 3 of 3 in 968 s without the extra
+  rules, 23 min 19 s in all.
 
 Not checked here: density, which sign-off's DRC does not check, and the
 inside of the SRAMs in DRC and LVS (the kit's black boxes).
